@@ -1,0 +1,78 @@
+Clocking, reset and test
+========================
+
+Clock
+-----
+
+The design has one clock, ``clk``, which enters on the south edge of the top.
+In function it runs at 1.125 GHz (889 ps), and in scan shift at 100 MHz. The
+top tree runs north in the channel between the west and middle partition
+columns to the spine, and from there to the four partition clock pins, the
+top's own registers and the two banks. Each partition has its own tree from
+its clock pin, so the top tree is balanced against the insertion delay that
+the partition's timing view gives. A path between a top register and a
+partition register is timed flat at sign-off, and the registers at both ends
+of every boundary path must lie within 30 ps of the mean clock arrival.
+
+SRAM clock pins join the register tree of their level. They get no separate
+macro tree, because a macro tree clocks the SRAMs well before the registers
+that read them and costs hold buffers on every SRAM input.
+
+============================  ===================  ===========================
+Constraint                    Function (``func``)  Scan shift (``shift``)
+============================  ===================  ===========================
+Period                        889 ps               10 ns
+Setup uncertainty             27 ps                27 ps
+Hold uncertainty              8 ps                 8 ps
+On-chip variation             5% early and late    5% early and late
+Typical-only SRAM views       10% derate           10% derate
+Setup corner                  SS, 0.63 V, 100 C    SS
+Hold corners                  SS and FF            SS and FF
+============================  ===================  ===========================
+
+Clock gates
+-----------
+
+Clock gates are ICGx1 cells behind the wrapper ``llr_clk_gate``, with the
+test enable tied to ``scan_en``. They sit only on interior register banks that
+hold still for a whole pass or between symbols of a code: the holding
+register, the lane pipelines, the staging words and the combiner datapath.
+The wrapper opens the gate while the synchronized reset is asserted, so the
+gated registers take their reset value like every other register.
+
+Port registers on both sides of every partition boundary and at the top's
+ports are never gated, and neither are valid and flag registers. They use
+load enables instead. An ICGx1 adds 34 to 53 ps of insertion delay at SS,
+which would take a port register outside the 30 ps window around the mean
+arrival.
+
+Reset
+-----
+
+``rst_n`` is asynchronous to ``clk``. It passes one two-flop synchronizer,
+``u_reset_sync`` (wrapper ``llr_sync``), which asserts at once and releases
+after two clock edges. Every other register has a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one. The synchronized reset is
+pipelined to each partition's ``rst_n`` pin and registered once more inside
+the partition.
+
+The minimum reset length is 16 cycles (see :doc:`interface`). While the
+reset is asserted at a port's logic, that port neither accepts nor offers a
+transfer. The partitions leave reset a few cycles after the top. The top
+sees each partition's ``sym_ready`` and ``llr_request`` low until the
+partition's own outputs rise, so no beat is sent to a partition in reset.
+
+Scan
+----
+
+Every register but the two synchronizer flops is a scan flop (SDFHx1). Each
+partition has four chains from its ``scan_in`` to its ``scan_out`` pins,
+declared in its RTL so that its LEF and RTL agree. The top has four chains of
+its own, and brings the sixteen partition chains to its own ports. SDFHx1 has
+only an inverted output, so each chain inverts at every stage. Chains are
+stitched by location after global placement.
+
+In every scan mode ``test_mode`` is 1. It bypasses the reset synchronizer and
+the reset pipeline registers, so the tester controls the reset of every
+register from ``rst_n``. ``scan_en`` selects the scan input of every flop and
+holds every clock gate open.

@@ -1,0 +1,14 @@
+Ubrique-LLR
+===========
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   clocking
+   floorplan
+   protocol
+   verification
+   design_review
+   integration
