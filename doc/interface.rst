@@ -195,8 +195,10 @@ These are the bits of ``harq_in_tuser``. Stored soft bit k of a beat sits in
 sum of the LLR and the stored soft bit, saturated to -15 to 15.
 
 Stored beats are matched in order against the data beats of the
-retransmission window being combined. A stored beat whose carrier, window or
-TTI number differs from that window is taken and discarded. A stored beat that
+retransmission window being combined, by order alone, since a stored beat
+carries no word number. A stored beat whose carrier, window or TTI number
+differs from that window is taken and discarded, and it does not count toward
+the window's 4K stored beats. A stored beat that
 arrives while a new-data window drains waits until the next retransmission
 window, where it is compared in the same way.
 
@@ -233,8 +235,8 @@ ready and valid output (``sym<c>_ready``, ``harq_in_tready``,
 ``harq_out_tvalid``) is low, so no port accepts or offers a transfer while the
 logic behind it is in reset. The first beats after reset can be offered in the
 first cycle after ``rst_n`` rises; ``sym<c>_ready`` and ``harq_in_tready``
-rise within 8 cycles after that. A beat on the edge at which reset is first
-seen is lost. Reset clears every window, the pending configuration, the TTI
+rise within 8 cycles after that. A beat taken at either of the first two
+rising edges after ``rst_n`` falls is lost. Reset clears every window, the pending configuration, the TTI
 numbers and the banks.
 
 Partition ports
@@ -289,6 +291,6 @@ The partition raises ``llr_request`` when a window has closed and waits for
 its second read pass. The top answers with a one-cycle ``cfg_grant`` when the
 carrier's words in the write bank are free, and it grants a carrier at most
 once per bank. Once granted, the partition sends its 32K / L beats at one
-beat per cycle with no back-pressure, and drops ``llr_request`` in the cycle after the grant until its
+beat per cycle with no back-pressure, and drops ``llr_request`` by the second cycle after the grant until its
 next window waits. ``llr_first`` and ``llr_last`` fall on the first and last beat
 of the pass.

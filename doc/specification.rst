@@ -196,15 +196,27 @@ beat carries the error flag. New-data windows leave unchanged.
 Throughput and latency
 ----------------------
 
-The partition reads one 64-bit word, two symbols, per cycle in each pass.
-With L = 2 lanes a full 15-code window takes 240 cycles per pass. The window
-time is counted from the cycle in which the last symbol of a full 15-code
-window enters the partition at ``sym_valid`` to the cycle of its last LLR
-beat, with the grant given as soon as it is asked for.
-It includes both solves and both passes, and its bound is 1,200 / L cycles.
+Each demap lane takes one symbol per cycle, and the partition has L lanes
+(the parameter ``LANES``). With L = 2 it reads one 64-bit word, two symbols,
+per cycle, and with L = 1 one word every second cycle. A full 15-code window
+takes 480 / L cycles per pass.
 
-The combine latency is counted from the cycle in which a stored beat is taken
-on ``harq_in`` to the cycle in which its combined beat is offered on
+The window time is counted from the cycle in which the last symbol of a full
+15-code window enters the partition at ``sym_valid`` to the cycle of its last
+LLR beat. It is measured on a window whose read side is idle when it closes,
+with the grant given as soon as it is asked for, so it includes both solves,
+both passes and the pipelines but no wait behind an earlier window. Its bound
+is 1,200 / L cycles. Under sustained input at one symbol per cycle a window
+closes every 480 cycles, so at L = 1 the read side sets the rate and the
+credit flow holds back the despreader.
+
+Trial synthesis of the partition gave 32,300 cells at L = 1 and 42,800 at
+L = 2, against a plan of 26,000. The design uses L = 1, the value nearest the
+plan, and the partition's planned size is corrected to 32,000 cells. The
+top's own logic is about 16,000 cells.
+
+The combine latency is counted from the cycle in which a stored beat that
+answers a header is taken on ``harq_in`` to the cycle in which its combined beat is offered on
 ``harq_out``, with ``harq_out_tready`` high. Its bound is 5 cycles.
 
 Reference model

@@ -52,7 +52,7 @@ module llr_top (
 );
 
   // Must equal the default LANES of llr_carrier.
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // Register stages per carrier, carrier 0 in the low bits:
   //   SYM_STAGES    spine stages each way on sym_, cfg_ and sym_ready, beyond the parser's own
