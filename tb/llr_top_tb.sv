@@ -1,0 +1,890 @@
+// Top-level testbench
+
+module llr_top_tb;
+
+  import llr_model_pkg::*;
+  import llr_stimulus_pkg::*;
+
+  localparam int CARRIERS = 4;
+  localparam int ERROR_LIMIT = 20;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [10:0]  user;
+    logic         last;
+    logic         wrong;
+    longint       taken;
+  } stored_t;
+
+  // Clock
+  logic clk = 1'b0;
+  real period_ns = 0.889;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Top ports
+  logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [19:0]  scan_in = 20'd0;
+  logic [19:0]  scan_out;
+  logic         sym_valid [CARRIERS];
+  logic         sym_ready [CARRIERS];
+  logic [15:0]  sym_i [CARRIERS];
+  logic [15:0]  sym_q [CARRIERS];
+  logic [3:0]   sym_code [CARRIERS];
+  logic [1:0]   sym_tag [CARRIERS];
+  logic         harq_in_tvalid = 1'b0;
+  logic         harq_in_tready;
+  logic [255:0] harq_in_tdata = '0;
+  logic         harq_in_tlast = 1'b0;
+  logic [10:0]  harq_in_tuser = '0;
+  logic         harq_out_tvalid;
+  logic         harq_out_tready = 1'b0;
+  logic [255:0] harq_out_tdata;
+  logic         harq_out_tlast;
+  logic [12:0]  harq_out_tuser;
+
+  llr_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .sym0_valid      (sym_valid[0]),
+    .sym0_ready      (sym_ready[0]),
+    .sym0_i          (sym_i[0]),
+    .sym0_q          (sym_q[0]),
+    .sym0_code       (sym_code[0]),
+    .sym0_tag        (sym_tag[0]),
+    .sym1_valid      (sym_valid[1]),
+    .sym1_ready      (sym_ready[1]),
+    .sym1_i          (sym_i[1]),
+    .sym1_q          (sym_q[1]),
+    .sym1_code       (sym_code[1]),
+    .sym1_tag        (sym_tag[1]),
+    .sym2_valid      (sym_valid[2]),
+    .sym2_ready      (sym_ready[2]),
+    .sym2_i          (sym_i[2]),
+    .sym2_q          (sym_q[2]),
+    .sym2_code       (sym_code[2]),
+    .sym2_tag        (sym_tag[2]),
+    .sym3_valid      (sym_valid[3]),
+    .sym3_ready      (sym_ready[3]),
+    .sym3_i          (sym_i[3]),
+    .sym3_q          (sym_q[3]),
+    .sym3_code       (sym_code[3]),
+    .sym3_tag        (sym_tag[3]),
+    .harq_in_tvalid  (harq_in_tvalid),
+    .harq_in_tready  (harq_in_tready),
+    .harq_in_tdata   (harq_in_tdata),
+    .harq_in_tlast   (harq_in_tlast),
+    .harq_in_tuser   (harq_in_tuser),
+    .harq_out_tvalid (harq_out_tvalid),
+    .harq_out_tready (harq_out_tready),
+    .harq_out_tdata  (harq_out_tdata),
+    .harq_out_tlast  (harq_out_tlast),
+    .harq_out_tuser  (harq_out_tuser)
+  );
+
+  // Bench state
+  string test_name;
+  int seed;
+  longint cycle = 0;
+  longint watchdog_cycles;
+  int errors = 0;
+  llr_random random;
+  llr_carrier_model model [CARRIERS];
+  llr_stream stream [CARRIERS];
+
+  bit presented [CARRIERS];
+  beat_t presented_beat [CARRIERS];
+  int idle_left [CARRIERS];
+  bit hold_carrier [CARRIERS];
+  int gap_percent [CARRIERS];
+  int gap_max [CARRIERS];
+  longint first_offer [CARRIERS];
+
+  bit in_reset;
+  bit scrambling;
+  int edges_in_reset;
+  int resets_done;
+  longint release_cycle;
+  bit ready_seen [CARRIERS];
+  bit stored_ready_seen;
+
+  int out_ready_percent;
+  longint stall_until;
+  longint last_ready_low;
+  bit out_was_waiting;
+  logic [255:0] out_held_data;
+  logic [12:0] out_held_user;
+  logic out_held_last;
+
+  stored_t answers [$];
+  stored_t taken [$];
+  bit stored_presented;
+  stored_t stored_beat;
+  int stored_pace;
+  int wrong_percent;
+  int stored_error_percent;
+  int stored_sent;
+  int stored_used;
+  int stored_discarded;
+  int stored_errors;
+
+  bit packet_active;
+  int packet_carrier;
+  int packet_beat;
+  llr_model_window packet_window;
+  int windows_checked [CARRIERS];
+  int retx_windows;
+  int data_beats;
+  int headers;
+  int symbols_sent;
+  longint latency_max;
+  int latency_samples;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors == ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // Clear everything that reset discards
+  function automatic void clear_state();
+    for (int c = 0; c < CARRIERS; c++) begin
+      model[c].reset();
+      stream[c].beats.delete();
+      presented[c] = 0;
+      idle_left[c] = -1;
+      first_offer[c] = -1;
+    end
+    answers.delete();
+    stored_sent -= taken.size();
+    taken.delete();
+    stored_presented = 0;
+    packet_active = 0;
+    out_was_waiting = 0;
+  endfunction
+
+  function automatic void drive_random_inputs();
+    for (int c = 0; c < CARRIERS; c++) begin
+      sym_valid[c] = random.chance(50);
+      sym_tag[c] = 2'(random.below(4));
+      sym_code[c] = 4'(random.below(16));
+      sym_i[c] = 16'(random.next());
+      sym_q[c] = 16'(random.next());
+    end
+    harq_in_tvalid = random.chance(50);
+    harq_in_tdata = random.bits256();
+    harq_in_tuser = 11'(random.next());
+    harq_in_tlast = random.chance(50);
+    harq_out_tready = random.chance(50);
+  endfunction
+
+  // Symbol streams, valid held until ready
+  function automatic void drive_symbols();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!presented[c] && !hold_carrier[c] && stream[c].beats.size() > 0) begin
+        if (idle_left[c] < 0) begin
+          idle_left[c] = stream[c].beats[0].gap;
+          if (gap_percent[c] > 0 && random.chance(gap_percent[c]))
+            idle_left[c] += random.range(1, gap_max[c]);
+        end
+        if (idle_left[c] > 0) begin
+          idle_left[c]--;
+        end else begin
+          presented_beat[c] = stream[c].beats.pop_front();
+          presented[c] = 1;
+          idle_left[c] = -1;
+          if (first_offer[c] < 0)
+            first_offer[c] = cycle;
+        end
+      end
+      sym_valid[c] = presented[c];
+      if (presented[c]) begin
+        sym_tag[c] = 2'(presented_beat[c].kind);
+        sym_code[c] = 4'(presented_beat[c].code);
+        sym_i[c] = 16'(presented_beat[c].i);
+        sym_q[c] = 16'(presented_beat[c].q);
+      end else begin
+        sym_tag[c] = 2'(random.below(4));
+        sym_code[c] = 4'(random.below(16));
+        sym_i[c] = 16'(random.next());
+        sym_q[c] = 16'(random.next());
+      end
+
+      // Feed the model with each beat taken
+      if (presented[c] && sym_ready[c]) begin
+        beat_t beat = presented_beat[c];
+        case (beat.kind)
+          KIND_CONFIG: model[c].config_beat(beat.i & 15, beat.i[4], beat.q & 255, (beat.q >> 8) & 15);
+          KIND_RESERVED: ;
+          default: begin
+            model[c].symbol_beat(beat.kind == KIND_FIRST, beat.code, beat.i, beat.q);
+            symbols_sent++;
+          end
+        endcase
+        presented[c] = 0;
+      end
+    end
+  endfunction
+
+  // Answer a retransmission header with its stored beats
+  function automatic void answer(int carrier, int window, int tti, int codes);
+    for (int beat = 0; beat < 4 * codes; beat++) begin
+      stored_t entry;
+      if (wrong_percent > 0 && random.chance(wrong_percent)) begin
+        int field = random.below(3);
+        int wrong_carrier = (field == 0) ? (carrier + random.range(1, 3)) % 4 : carrier;
+        int wrong_window = (field == 1) ? (window + random.range(1, 15)) % 16 : window;
+        int wrong_tti = (field == 2) ? (tti + random.range(1, 15)) % 16 : tti;
+        entry.data = random.bits256();
+        entry.user = stored_user(wrong_carrier, wrong_window, wrong_tti, random.chance(50));
+        entry.last = random.chance(50);
+        entry.wrong = 1;
+        entry.taken = -1;
+        answers.push_back(entry);
+      end
+      entry.data = random.bits256();
+      if (random.chance(10))
+        for (int k = 0; k < 48; k++)
+          entry.data[5*k +: 5] = random.chance(50) ? 5'd15 : 5'h10;
+      entry.user = stored_user(carrier, window, tti, stored_error_percent > 0 && random.chance(stored_error_percent));
+      entry.last = beat == 4 * codes - 1;
+      entry.wrong = 0;
+      entry.taken = -1;
+      answers.push_back(entry);
+    end
+  endfunction
+
+  // HARQ controller: stored beats only on request, in request order
+  function automatic void drive_stored();
+    if (!stored_presented && answers.size() > 0 && random.below(100) < stored_pace) begin
+      stored_beat = answers.pop_front();
+      stored_presented = 1;
+    end
+    harq_in_tvalid = stored_presented;
+    if (stored_presented) begin
+      harq_in_tdata = stored_beat.data;
+      harq_in_tuser = stored_beat.user;
+      harq_in_tlast = stored_beat.last;
+    end else begin
+      harq_in_tdata = random.bits256();
+      harq_in_tuser = 11'(random.next());
+      harq_in_tlast = random.chance(50);
+    end
+    if (stored_presented && harq_in_tready) begin
+      stored_beat.taken = cycle;
+      taken.push_back(stored_beat);
+      stored_presented = 0;
+      stored_sent++;
+    end
+  endfunction
+
+  // Stored beat for a data beat, discarding others in order
+  function automatic bit next_stored(int carrier, int window, int tti, output stored_t found);
+    while (taken.size() > 0) begin
+      stored_t entry = taken.pop_front();
+      if (entry.user[1:0] == 2'(carrier) && entry.user[5:2] == 4'(window) && entry.user[9:6] == 4'(tti)) begin
+        found = entry;
+        return 1;
+      end
+      if (!entry.wrong)
+        fail($sformatf("stored beat for carrier %0d window %0d TTI %0d discarded while combining carrier %0d window %0d TTI %0d",
+                       entry.user[1:0], entry.user[5:2], entry.user[9:6], carrier, window, tti));
+      stored_discarded++;
+    end
+    return 0;
+  endfunction
+
+  // One beat taken on harq_out, against the model
+  function automatic void check_output();
+    int carrier = harq_out_tuser[2:1];
+    if (harq_out_tuser[0]) begin
+      logic [12:0] wanted;
+      if (packet_active)
+        fail($sformatf("header of carrier %0d inside the packet of carrier %0d", carrier, packet_carrier));
+      if (model[carrier].closed.size() == 0) begin
+        fail($sformatf("header of carrier %0d with no window expected: tuser %h", carrier, harq_out_tuser));
+        packet_active = 0;
+        return;
+      end
+      packet_window = model[carrier].closed.pop_front();
+      packet_carrier = carrier;
+      packet_beat = 0;
+      packet_active = 1;
+      headers++;
+      wanted = output_user(carrier, 1, packet_window.retx, packet_window.error, packet_window.window, packet_window.tti);
+      if (harq_out_tuser != wanted || harq_out_tdata != header_data(packet_window.codes) || harq_out_tlast)
+        fail($sformatf("carrier %0d header: tuser %h tdata %h tlast %0d, model tuser %h K %0d", carrier, harq_out_tuser,
+                       harq_out_tdata, harq_out_tlast, wanted, packet_window.codes));
+      if (packet_window.retx)
+        answer(carrier, packet_window.window, packet_window.tti, packet_window.codes);
+      return;
+    end
+
+    if (!packet_active) begin
+      fail($sformatf("data beat of carrier %0d outside a packet", carrier));
+      return;
+    end
+    begin
+      logic [255:0] wanted_data = {16'd0, packet_window.words[packet_beat]};
+      logic [12:0] wanted_user;
+      bit beat_error = packet_window.error;
+      bit last = packet_beat == packet_window.beats() - 1;
+      if (packet_window.retx) begin
+        stored_t stored;
+        if (!next_stored(packet_carrier, packet_window.window, packet_window.tti, stored)) begin
+          fail($sformatf("carrier %0d window %0d beat %0d combined before its stored beat was taken", packet_carrier,
+                         packet_window.window, packet_beat));
+        end else begin
+          wanted_data = combine(packet_window.words[packet_beat], stored.data[239:0], stored.user[10]);
+          beat_error = beat_error | stored.user[10];
+          stored_used++;
+          if (stored.user[10])
+            stored_errors++;
+          if (last_ready_low < stored.taken) begin
+            latency_samples++;
+            if (cycle - stored.taken > latency_max)
+              latency_max = cycle - stored.taken;
+          end
+        end
+      end
+      wanted_user = output_user(packet_carrier, 0, packet_window.retx, beat_error, packet_window.window, packet_window.tti);
+      if (harq_out_tdata != wanted_data || harq_out_tuser != wanted_user || harq_out_tlast != last)
+        fail($sformatf("carrier %0d window %0d TTI %0d beat %0d: tuser %h tlast %0d tdata %h, model tuser %h tlast %0d tdata %h",
+                       packet_carrier, packet_window.window, packet_window.tti, packet_beat, harq_out_tuser, harq_out_tlast,
+                       harq_out_tdata, wanted_user, last, wanted_data));
+      data_beats++;
+      packet_beat++;
+      if (last) begin
+        packet_active = 0;
+        windows_checked[packet_carrier]++;
+        if (packet_window.retx)
+          retx_windows++;
+        $display("cycle %0d: carrier %0d window %0d of TTI %0d, K %0d, retx %0d, error %0d, %0d beats match", cycle,
+                 packet_carrier, packet_window.window, packet_window.tti, packet_window.codes, packet_window.retx,
+                 packet_window.error, packet_window.beats());
+      end
+    end
+  endfunction
+
+  // Combined beats out, with the AXI4-Stream hold rule
+  function automatic void monitor_output();
+    if (out_was_waiting && (!harq_out_tvalid || harq_out_tdata != out_held_data || harq_out_tuser != out_held_user ||
+                            harq_out_tlast != out_held_last))
+      fail("harq_out beat changed or withdrawn while harq_out_tready was low");
+    if (cycle < stall_until)
+      harq_out_tready = 0;
+    else
+      harq_out_tready = random.below(100) < out_ready_percent;
+    if (!harq_out_tready)
+      last_ready_low = cycle;
+    out_was_waiting = harq_out_tvalid && !harq_out_tready;
+    out_held_data = harq_out_tdata;
+    out_held_user = harq_out_tuser;
+    out_held_last = harq_out_tlast;
+    if (harq_out_tvalid && harq_out_tready)
+      check_output();
+  endfunction
+
+  // Outputs that must be low while reset is held
+  function automatic void check_reset_outputs();
+    for (int c = 0; c < CARRIERS; c++)
+      if (sym_ready[c] !== 1'b0)
+        fail($sformatf("sym%0d_ready high during reset", c));
+    if (harq_in_tready !== 1'b0)
+      fail("harq_in_tready high during reset");
+    if (harq_out_tvalid !== 1'b0)
+      fail("harq_out_tvalid high during reset");
+  endfunction
+
+  // Readies must rise within 8 cycles of release
+  function automatic void check_release();
+    longint since = cycle - release_cycle;
+    if (resets_done == 0 || since > 9)
+      return;
+    for (int c = 0; c < CARRIERS; c++)
+      if (sym_ready[c])
+        ready_seen[c] = 1;
+    if (harq_in_tready)
+      stored_ready_seen = 1;
+    if (since == 9) begin
+      for (int c = 0; c < CARRIERS; c++)
+        if (!ready_seen[c])
+          fail($sformatf("sym%0d_ready not high within 8 cycles of release", c));
+      if (!stored_ready_seen)
+        fail("harq_in_tready not high within 8 cycles of release");
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (in_reset)
+      edges_in_reset++;
+
+  // One bench cycle, on the falling edge
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog", cycle);
+      for (int c = 0; c < CARRIERS; c++)
+        $display("carrier %0d: %0d beats unsent, %0d windows unchecked", c, stream[c].beats.size(), model[c].closed.size());
+      $display("%0d stored beats unsent, packet %0d", answers.size(), packet_active);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+    if (in_reset || scrambling) begin
+      if (in_reset && edges_in_reset >= 2)
+        check_reset_outputs();
+      drive_random_inputs();
+    end else if (resets_done > 0) begin
+      check_release();
+      drive_stored();
+      monitor_output();
+      drive_symbols();
+    end
+  end
+
+  // Sequencing, on the rising edge so that the bench cycle sees it next
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Reset at a random point within a cycle, since rst_n is asynchronous
+  task automatic start_reset();
+    @(negedge clk);
+    #(period_ns * (0.05 + 0.4 * random.below(100) / 100.0));
+    rst_n = 0;
+    in_reset = 1;
+    edges_in_reset = 0;
+    clear_state();
+    $display("cycle %0d: reset asserted", cycle);
+  endtask
+
+  task automatic end_reset(int length);
+    while (edges_in_reset <= length)
+      @(posedge clk);
+    #(period_ns * (0.05 + 0.4 * random.below(100) / 100.0));
+    rst_n = 1;
+    in_reset = 0;
+    resets_done++;
+    release_cycle = cycle;
+    for (int c = 0; c < CARRIERS; c++)
+      ready_seen[c] = 0;
+    stored_ready_seen = 0;
+    $display("cycle %0d: reset released after %0d cycles", cycle, length);
+  endtask
+
+  function automatic bit busy();
+    bit result = packet_active || answers.size() > 0 || stored_presented;
+    for (int c = 0; c < CARRIERS; c++)
+      result = result || stream[c].beats.size() > 0 || presented[c] || model[c].closed.size() > 0;
+    return result;
+  endfunction
+
+  task automatic wait_idle();
+    while (busy())
+      @(posedge clk);
+  endtask
+
+  function automatic llr_tti_plan plan_for(int codes, int amplitude, real snr_db);
+    llr_tti_plan plan = new(codes);
+    plan.set_kinds(kind(amplitude, sigma_for(amplitude, snr_db)));
+    return plan;
+  endfunction
+
+  function automatic llr_tti_plan random_plan(int codes);
+    llr_tti_plan plan = new(codes);
+    for (int window = 0; window < 15; window++) begin
+      int amplitude = random.range(0, 4700);
+      int sigma = random.chance(20) ? 0 : random.range(0, amplitude / 2 + 300);
+      plan.kinds[window] = kind(amplitude, sigma, random.chance(20));
+    end
+    plan.order = random.below(3);
+    return plan;
+  endfunction
+
+  function automatic void add_config(int carrier, int codes, bit retx, int gap = 0);
+    stream[carrier].add_config(codes, retx, random.chance(20) ? random.range(0, 255) : random.range(8, 64),
+                               random.chance(20) ? random.range(0, 15) : 15, gap);
+  endfunction
+
+  // Full TTIs of one carrier with the retransmission flag toggling
+  function automatic void add_ttis(int carrier, int codes, int count, int length_last, bit retx_first, real snr_db);
+    for (int tti = 0; tti < count; tti++) begin
+      llr_tti_plan plan = plan_for(codes, random.range(600, 3000), snr_db);
+      add_config(carrier, codes, retx_first ^ tti[0]);
+      plan.order = random.below(3);
+      if (tti == count - 1)
+        plan.length = length_last;
+      stream[carrier].add_tti(plan);
+    end
+  endfunction
+
+  // Tests
+
+  task automatic test_workload();
+    $display("workload: four carriers, retransmissions every other TTI, stored beats at a random pace");
+    out_ready_percent = 100;
+    stored_pace = 80;
+    add_ttis(0, 15, 2, 96, 0, 20.0);
+    add_ttis(1, 6, 3, 480, 1, 20.0);
+    add_ttis(2, 3, 5, 480, 0, 20.0);
+    add_ttis(3, 2, 8, 480, 1, 20.0);
+    wait_idle();
+  endtask
+
+  task automatic test_dr02();
+    llr_tti_plan plan;
+    int steps [3] = '{15, 0, 15};
+    $display("dr02: retx toggling every TTI, codes 15, 0, 15, configuration and first symbol back to back, long stalls");
+    out_ready_percent = 90;
+    stored_pace = 70;
+    for (int tti = 0; tti < 3; tti++) begin
+      add_config(0, steps[tti], tti % 2 == 0, 0);
+      plan = plan_for(steps[tti], 1000, 20.0);
+      if (tti == 2)
+        plan.length = 64;
+      stream[0].add_tti(plan);
+    end
+    for (int carrier = 1; carrier < CARRIERS; carrier++)
+      for (int tti = 0; tti < 8; tti++) begin
+        int codes = (tti % 3 == 1) ? 0 : carrier;
+        add_config(carrier, codes, tti % 2 == 0, 0);
+        plan = plan_for(codes, 1500, 20.0);
+        plan.order = ORDER_RANDOM;
+        stream[carrier].add_tti(plan);
+      end
+
+    // Stall harq_out for 1000 cycles at several points of the drain
+    for (int stall = 0; stall < 4; stall++) begin
+      int seen = headers;
+      while (headers < seen + 5 + 7 * stall)
+        @(posedge clk);
+      stall_until = cycle + 1000;
+      $display("cycle %0d: harq_out_tready low for 1000 cycles", cycle);
+      wait_cycles(1000);
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_stall();
+    $display("stall: harq_out_tready low for 600 cycles at a time, random gaps per carrier");
+    out_ready_percent = 95;
+    stored_pace = 60;
+    for (int c = 0; c < CARRIERS; c++) begin
+      gap_percent[c] = 5 * c;
+      gap_max[c] = 10 * (c + 1);
+    end
+    add_ttis(0, 4, 2, 128, 1, 20.0);
+    add_ttis(1, 2, 3, 480, 0, 15.0);
+    add_ttis(2, 5, 1, 480, 1, 25.0);
+    add_ttis(3, 1, 5, 480, 0, 20.0);
+    for (int stall = 0; stall < 5; stall++) begin
+      wait_cycles(random.range(300, 1500));
+      stall_until = cycle + 600;
+      $display("cycle %0d: harq_out_tready low for 600 cycles", cycle);
+      wait_cycles(600);
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_reset();
+    $display("reset: random start, minimum resets in mid-traffic with harq_out stalled and with a carrier stalled");
+    out_ready_percent = 90;
+    stored_pace = 70;
+    for (int round = 0; round < 3; round++) begin
+      add_ttis(0, 2, 2, 480, 1, 20.0);
+      add_ttis(1, 1, 3, 480, 0, 20.0);
+      add_ttis(2, 3, 1, 480, 1, 20.0);
+      add_ttis(3, 4, 1, 480, 1, 20.0);
+      if (round == 0) begin
+        // Stall harq_out with beats inside
+        wait_cycles(random.range(700, 900));
+        stall_until = cycle + 100000;
+        wait_cycles(400);
+      end else if (round == 1) begin
+        // Stop carrier 2 in the middle of a window
+        wait_cycles(random.range(300, 500));
+        hold_carrier[2] = 1;
+        wait_cycles(random.range(200, 400));
+      end else begin
+        wait_cycles(random.range(100, 1500));
+      end
+      $display("cycle %0d: reset in mid-traffic, harq_out_tvalid %0d, harq_out_tready %0d, packet %0d", cycle,
+               harq_out_tvalid, harq_out_tready, packet_active);
+      start_reset();
+      stall_until = 0;
+      hold_carrier[2] = 0;
+
+      // Offer new traffic in the first cycle after release
+      for (int c = 0; c < CARRIERS; c++)
+        add_ttis(c, c + 1, 1, 160, c[0], 20.0);
+      end_reset(16);
+      wait_cycles(12);
+      for (int c = 0; c < CARRIERS; c++)
+        if (first_offer[c] != release_cycle + 1)
+          fail($sformatf("carrier %0d first offered %0d cycles after release", c, first_offer[c] - release_cycle));
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_race();
+    llr_tti_plan plan;
+    $display("race: carriers 0 and 1 retransmit with K = 15 and K = 1, carrier 1 finishing first");
+    out_ready_percent = 100;
+    stored_pace = 50;
+    add_config(0, 15, 1);
+    plan = plan_for(15, 1000, 20.0);
+    plan.length = 96;
+    stream[0].add_tti(plan);
+    add_config(1, 1, 1);
+    plan = plan_for(1, 1000, 20.0);
+    stream[1].add_tti(plan);
+    add_config(1, 1, 1);
+    plan = plan_for(1, 2000, 20.0);
+    plan.length = 64;
+    stream[1].add_tti(plan);
+    add_ttis(3, 1, 1, 200, 1, 20.0);
+    wait_idle();
+  endtask
+
+  task automatic test_tags();
+    $display("tags: stored beats with wrong tags and with the error bit");
+    out_ready_percent = 85;
+    stored_pace = 75;
+    wrong_percent = 8;
+    stored_error_percent = 10;
+    add_ttis(0, 3, 2, 480, 1, 20.0);
+    add_ttis(1, 1, 3, 480, 1, 20.0);
+    add_ttis(2, 2, 1, 480, 1, 20.0);
+    add_ttis(3, 4, 1, 320, 1, 20.0);
+    wait_idle();
+    if (stored_discarded == 0 || stored_errors == 0)
+      fail("tags: no stored beat was discarded or flagged");
+  endtask
+
+  task automatic test_errors();
+    llr_tti_plan plan;
+    $display("errors: reserved tags, early data, K = 0, leads, a breach, a lost symbol, codes at and above K");
+    out_ready_percent = 90;
+    stored_pace = 80;
+
+    // Carrier 0: data before any configuration, then K = 0, then leads
+    for (int n = 0; n < 4; n++)
+      stream[0].add_stray(n, 0);
+    stream[0].add_reserved(0);
+    plan = plan_for(0, 1000, 20.0);
+    plan.stray_count = 3;
+    plan.stray_code = 2;
+    stream[0].add_tti(plan);
+    add_config(0, 3, 1);
+    plan = plan_for(3, 1000, 20.0);
+    plan.order = ORDER_LEAD;
+    plan.reserved_count = 5;
+    stream[0].add_tti(plan);
+
+    // Carrier 1: a breaking burst, then a lost symbol
+    add_config(1, 2, 0);
+    plan = plan_for(2, 1500, 20.0);
+    plan.add_breach(0, 7, 2);
+    stream[1].add_tti(plan);
+    plan = plan_for(2, 1500, 20.0);
+    plan.skip_code = 1;
+    plan.skip_position = 33;
+    stream[1].add_tti(plan);
+    add_config(1, 2, 1);
+    plan = plan_for(2, 1500, 20.0);
+    plan.length = 96;
+    stream[1].add_tti(plan);
+
+    // Carrier 2: codes at and above K, K = 5 with index 11
+    add_config(2, 5, 1);
+    plan = plan_for(5, 1200, 20.0);
+    plan.stray_count = 1;
+    plan.stray_code = 11;
+    plan.stray_after = 40;
+    plan.length = 64;
+    stream[2].add_tti(plan);
+    plan = plan_for(5, 1200, 20.0);
+    plan.stray_count = 2;
+    plan.stray_code = 5;
+    plan.stray_after = 300;
+    plan.length = 96;
+    stream[2].add_tti(plan);
+
+    // Carrier 3: a short TTI, then recovery
+    add_config(3, 1, 0);
+    plan = plan_for(1, 1000, 20.0);
+    plan.length = 50;
+    stream[3].add_tti(plan);
+    add_config(3, 1, 1);
+    plan = plan_for(1, 1000, 20.0);
+    plan.reserved_count = 3;
+    stream[3].add_tti(plan);
+    wait_idle();
+    for (int c = 0; c < CARRIERS; c++) begin
+      write_counts_t seen = model[c].counts;
+      $display("carrier %0d model counts: before start %0d, K = 0 %0d, code range %0d, breaches %0d, short windows %0d, leads %0d",
+               c, seen.before_start, seen.no_codes, seen.code_range, seen.breaches, seen.short_windows, seen.leads);
+    end
+    if (model[0].counts.before_start != 4 || model[0].counts.no_codes != 4 || model[0].counts.leads < 14 ||
+        model[1].counts.breaches != 2 || model[1].counts.short_windows != 1 || model[2].counts.code_range != 3 ||
+        model[3].counts.short_windows != 1)
+      fail("errors: the stimulus did not make the designed cases");
+  endtask
+
+  task automatic test_random();
+    int symbols [CARRIERS];
+    $display("random: random configurations, errors, gaps, stalls and stored-beat faults on every carrier");
+    out_ready_percent = random.range(60, 100);
+    stored_pace = random.range(30, 100);
+    wrong_percent = random.range(0, 5);
+    stored_error_percent = random.range(0, 5);
+    for (int c = 0; c < CARRIERS; c++) begin
+      int codes = 0;
+      symbols[c] = 0;
+      gap_percent[c] = random.chance(50) ? 0 : random.range(1, 20);
+      gap_max[c] = random.range(1, 30);
+      while (symbols[c] < 2500) begin
+        llr_tti_plan plan;
+        if (random.chance(75)) begin
+          codes = random.chance(10) ? 0 : random.chance(15) ? random.range(5, 15) : random.range(1, 3);
+          add_config(c, codes, random.chance(50), random.below(2));
+        end
+        plan = random_plan(codes);
+        if (random.chance(30))
+          plan.length = random.range(1, 480);
+        if (codes > 1 && random.chance(15)) begin
+          plan.order = ORDER_ROUND_ROBIN;
+          for (int burst = random.range(1, 3); burst > 0; burst--)
+            plan.add_breach(random.range(0, codes - 2), random.range(0, 13), random.chance(20) ? random.range(5, 50) : random.range(1, 3));
+        end
+        if (codes > 0 && random.chance(15)) begin
+          plan.skip_code = random.below(codes);
+          plan.skip_position = random.below(480);
+        end
+        if (random.chance(15)) begin
+          plan.stray_count = random.range(1, 2);
+          plan.stray_code = random.range(codes, 15);
+        end
+        if (random.chance(15))
+          plan.reserved_count = random.range(1, 3);
+        stream[c].add_tti(plan);
+        symbols[c] += codes * plan.length + 1;
+      end
+    end
+    for (int stall = 0; stall < 3; stall++) begin
+      wait_cycles(random.range(500, 2500));
+      stall_until = cycle + random.range(50, 800);
+    end
+    wait_idle();
+  endtask
+
+  // Run
+
+  initial begin
+    seed = 1;
+    watchdog_cycles = 300000;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random = new(seed * 7919 + 17);
+    for (int c = 0; c < CARRIERS; c++) begin
+      model[c] = new(c);
+      stream[c] = new(seed * 4 + c);
+      hold_carrier[c] = 0;
+      gap_percent[c] = 0;
+      gap_max[c] = 1;
+      windows_checked[c] = 0;
+      sym_valid[c] = 0;
+      sym_tag[c] = 0;
+      sym_code[c] = 0;
+      sym_i[c] = 0;
+      sym_q[c] = 0;
+    end
+    in_reset = 0;
+    scrambling = 0;
+    resets_done = 0;
+    out_ready_percent = 100;
+    stall_until = 0;
+    last_ready_low = 0;
+    stored_pace = 100;
+    wrong_percent = 0;
+    stored_error_percent = 0;
+    stored_sent = 0;
+    stored_used = 0;
+    stored_discarded = 0;
+    stored_errors = 0;
+    retx_windows = 0;
+    data_beats = 0;
+    headers = 0;
+    symbols_sent = 0;
+    latency_max = 0;
+    latency_samples = 0;
+    clear_state();
+    $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+    // Reset, from a random start in the reset test
+    if (test_name == "reset" || test_name == "random") begin
+      rst_n = 1;
+      scrambling = 1;
+      wait_cycles(random.range(20, 200));
+      scrambling = 0;
+    end
+    start_reset();
+    end_reset(test_name == "reset" ? 16 : 20);
+
+    case (test_name)
+      "workload": test_workload();
+      "dr02": test_dr02();
+      "stall": test_stall();
+      "reset": test_reset();
+      "race": test_race();
+      "tags": test_tags();
+      "errors": test_errors();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // Nothing more may come out, and every stored beat was used once
+    out_ready_percent = 100;
+    wait_cycles(500);
+    if (busy())
+      fail("windows or stored beats left at the end");
+    if (taken.size() != 0)
+      fail($sformatf("%0d stored beats taken but never combined", taken.size()));
+    if (stored_used + stored_discarded != stored_sent)
+      fail($sformatf("%0d stored beats sent, %0d combined, %0d discarded", stored_sent, stored_used, stored_discarded));
+    for (int c = 0; c < CARRIERS; c++)
+      $display("carrier %0d: %0d windows checked, %0d symbols in its model", c, windows_checked[c], model[c].counts.symbols);
+    $display("checked %0d headers, %0d data beats, %0d retransmission windows, %0d stored beats combined, %0d discarded",
+             headers, data_beats, retx_windows, stored_used, stored_discarded);
+    if (headers == 0)
+      fail("no window was checked");
+    if (test_name == "workload") begin
+      $display("combine latency over %0d beats with harq_out_tready high: at most %0d cycles", latency_samples, latency_max);
+      if (latency_samples == 0)
+        fail("workload: no combined beat was measured");
+      $display("FIGURE combine_latency %0d", latency_max);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
