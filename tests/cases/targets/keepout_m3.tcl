@@ -1,0 +1,19 @@
+# Bad case for check_targets: the keep-out open on M3
+
+# Remove the M3 routing blockage over the monitor keep-out and write the
+# database to CASE_OUT. The keep-out item must fail on it.
+
+read_db $::env(CASE_DB)
+set block [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M3"} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+if {$removed == 0} {
+    error "keepout_m3: no M3 blockage in $::env(CASE_DB)"
+}
+puts "keepout_m3: removed $removed M3 blockages"
+write_db $::env(CASE_OUT)
