@@ -54,7 +54,7 @@
       "+test=random +stages=3 +seed=2",
       "+test=random +stages=1 +seed=3"
     ],
-    "seconds": 20
+    "seconds": 4
   },
   "spec": "doc/specification.rst",
   "model": "model/llr_model_pkg.sv",

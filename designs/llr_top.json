@@ -65,7 +65,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "seconds": 30
+    "seconds": 12
   },
   "spec": "doc/specification.rst",
   "model": "model/llr_model_pkg.sv",

@@ -118,13 +118,15 @@ module llr_carrier_tb;
   llr_model_window pass_window;
   longint pass_close_cycle;
   longint close_cycles [$];
+  bit close_idle [$];
+  bit pass_idle;
+  longint window_cycles_queued;
   int lanes;
   int windows_checked;
   int beats_checked;
   int error_windows;
   int symbols_sent;
   longint window_cycles_max;
-  longint window_cycles_first;
   int full_windows;
   int self_checked [string];
   bit self_check_enabled;
@@ -144,6 +146,7 @@ module llr_carrier_tb;
     model.reset();
     stream.beats.delete();
     close_cycles.delete();
+    close_idle.delete();
     for (int k = 0; k < 4; k++) begin
       ready_pipe[k] = 0;
       forward_valid[k] = 0;
@@ -271,13 +274,14 @@ module llr_carrier_tb;
     beats_checked += pass_beats;
     if (pass_window.error)
       error_windows++;
-    if (pass_window.codes == 15) begin
+    // Time only windows that closed with the read side idle; the others also wait for the window before
+    if (pass_window.codes == 15 && pass_idle) begin
       full_windows++;
-      if (full_windows == 1)
-        window_cycles_first = cycles;
       if (cycles > window_cycles_max)
         window_cycles_max = cycles;
     end
+    if (pass_window.codes == 15 && cycles > window_cycles_queued)
+      window_cycles_queued = cycles;
     self_check(pass_window);
     $display("cycle %0d: window %0d of TTI %0d, K %0d, retx %0d, error %0d, %0d beats match, %0d cycles after close",
              cycle, pass_window.window, pass_window.tti, pass_window.codes, pass_window.retx, pass_window.error, pass_beats, cycles);
@@ -297,6 +301,7 @@ module llr_carrier_tb;
         end
         pass_window = model.closed.pop_front();
         pass_close_cycle = close_cycles.pop_front();
+        pass_idle = close_idle.pop_front();
         pass_active = 1;
         pass_beats = 0;
         pass_data.delete();
@@ -432,8 +437,10 @@ module llr_carrier_tb;
       model.symbol_beat(sym_first, pin.code, pin.i, pin.q);
       symbols_sent++;
     end
-    for (int n = closed_before; n < model.closed.size(); n++)
+    for (int n = closed_before; n < model.closed.size(); n++) begin
       close_cycles.push_back(cycle);
+      close_idle.push_back(n == 0 && !pass_active && !grant_outstanding);
+    end
   endfunction
 
   // One bench cycle, on the falling edge
@@ -548,14 +555,15 @@ module llr_carrier_tb;
 
   task automatic test_workload();
     llr_tti_plan plan;
-    $display("workload: K = 15 at 20 dB, full rate, immediate grants");
+    $display("workload: K = 15 at 20 dB, full rate, immediate grants, then windows closing into an idle partition");
     grant_mode = GRANT_IMMEDIATE;
     stream.add_config(15, 0, 16, 15);
     plan = plan_for(15, 1000, 20.0);
     stream.add_tti(plan);
     stream.add_config(15, 1, 24, 12);
     plan = plan_for(15, 2500, 20.0);
-    plan.length = 128;
+    plan.close_gap = 1600;
+    plan.length = 160;
     stream.add_tti(plan);
     wait_idle();
   endtask
@@ -660,7 +668,7 @@ module llr_carrier_tb;
     llr_tti_plan plan;
     write_counts_t seen;
     int planned_breaches = 3;
-    int planned_error_windows = 3;
+    int planned_error_windows = 4;
     $display("errors: early data, K = 0, leads, a breach, a lost symbol, codes at and above K, short TTIs");
     grant_mode = GRANT_RANDOM;
 
@@ -720,6 +728,7 @@ module llr_carrier_tb;
     plan.stray_count = 1;
     plan.stray_code = 15;
     plan.stray_after = 150;
+    plan.first_code = 7;
     plan.length = 100;
     stream.add_tti(plan);
 
@@ -731,8 +740,9 @@ module llr_carrier_tb;
     stream.add_tti(plan);
     stream.add_config(2, 1, 16, 11);
     plan = plan_for(2, 1000, 20.0);
+    plan.add_late_config(300, 3, 0, 30, 9);
     stream.add_tti(plan);
-    plan = plan_for(2, 1000, 20.0);
+    plan = plan_for(3, 1000, 20.0);
     plan.length = 40;
     stream.add_tti(plan);
     wait_idle();
@@ -740,7 +750,7 @@ module llr_carrier_tb;
     seen = model.counts;
     $display("model counts: before start %0d, K = 0 %0d, code range %0d, breaches %0d, beyond TTI %0d, short windows %0d, leads %0d",
              seen.before_start, seen.no_codes, seen.code_range, seen.breaches, seen.beyond_tti, seen.short_windows, seen.leads);
-    if (seen.before_start != 5 || seen.no_codes != 4 + 6 + 5 + 2 || seen.code_range != 3 || seen.breaches != planned_breaches ||
+    if (seen.before_start != 5 || seen.no_codes != 4 + 6 + 5 + 2 || seen.code_range != 4 || seen.breaches != planned_breaches ||
         seen.short_windows != 3 || seen.leads < 14)
       fail("errors: the stimulus did not make the designed cases");
     if (error_windows != planned_error_windows)
@@ -833,7 +843,7 @@ module llr_carrier_tb;
       if (codes > 1 && random.chance(20)) begin
         plan.order = ORDER_ROUND_ROBIN;
         for (int burst = random.range(1, 3); burst > 0; burst--)
-          plan.add_breach(random.range(0, codes - 2), random.range(0, 13), random.chance(20) ? random.range(5, 50) : random.range(1, 4));
+          plan.add_breach(random.below(codes), random.range(0, 13), random.chance(20) ? random.range(5, 50) : random.range(1, 4));
       end
       if (codes > 0 && random.chance(20)) begin
         plan.skip_code = random.below(codes);
@@ -843,8 +853,12 @@ module llr_carrier_tb;
         plan.stray_count = random.range(1, 3);
         plan.stray_code = random.range(codes, 15);
       end
-      stream.add_tti(plan);
       symbols += codes * plan.length;
+      if (random.chance(10)) begin
+        codes = random.range(0, 15);
+        plan.add_late_config(random.range(1, 400), codes, random.chance(50), random.range(0, 255), random.range(0, 15));
+      end
+      stream.add_tti(plan);
       if (random.chance(30)) begin
         grant_mode = random.below(3);
         grant_delay_min = 0;
@@ -882,6 +896,7 @@ module llr_carrier_tb;
     error_windows = 0;
     symbols_sent = 0;
     window_cycles_max = 0;
+    window_cycles_queued = 0;
     full_windows = 0;
     self_check_enabled = 0;
     clear_state();
@@ -917,8 +932,10 @@ module llr_carrier_tb;
     $display("checked %0d windows, %0d beats, %0d symbols sent, %0d windows in error, %0d lanes",
              windows_checked, beats_checked, symbols_sent, error_windows, lanes);
     if (test_name == "workload") begin
-      $display("first full window %0d cycles, largest %0d cycles over %0d full windows", window_cycles_first, window_cycles_max,
-               full_windows);
+      $display("full windows closing into an idle partition: %0d, the largest %0d cycles; with waiting %0d cycles", full_windows,
+               window_cycles_max, window_cycles_queued);
+      if (full_windows < 5)
+        fail("workload: fewer than five full windows closed into an idle partition");
       $display("FIGURE window_cycles %0d", window_cycles_max);
       $display("FIGURE lanes %0d", lanes);
     end

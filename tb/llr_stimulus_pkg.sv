@@ -123,6 +123,13 @@ package llr_stimulus_pkg;
     int stray_code;
     int stray_after;
     int reserved_count;
+    int close_gap;
+    int first_code;
+    int config_after;
+    int config_codes;
+    bit config_retx;
+    int config_scale;
+    int config_clip;
     window_kind_t kinds [15];
 
     function new(int codes);
@@ -137,6 +144,9 @@ package llr_stimulus_pkg;
       stray_code = 15;
       stray_after = -1;
       reserved_count = 0;
+      config_after = -1;
+      close_gap = 0;
+      first_code = -1;
       for (int window = 0; window < 15; window++)
         kinds[window] = '0;
     endfunction
@@ -146,6 +156,15 @@ package llr_stimulus_pkg;
       breach_code.push_back(code);
       breach_window.push_back(window);
       breach_count.push_back(count);
+    endfunction
+
+    // Configuration beat in the middle of the TTI, pending until the next TTI start
+    function void add_late_config(int after, int codes, bit retx, int scale, int clip);
+      config_after = after;
+      config_codes = codes;
+      config_retx = retx;
+      config_scale = scale;
+      config_clip = clip;
     endfunction
 
     function void set_kinds(window_kind_t all_windows);
@@ -237,6 +256,7 @@ package llr_stimulus_pkg;
       int symbol_q [15][480];
       int codes = plan.codes;
       int strays = plan.stray_count;
+      int closing [15];
       int reserved = plan.reserved_count;
 
       // Draw the symbols of every window
@@ -296,6 +316,22 @@ package llr_stimulus_pkg;
           order_position.delete(from);
           order_code.insert(to, leader);
           order_position.insert(to, 32 * window + 32);
+
+          // Let the leader go on right after the symbol that closes the window
+          from = -1;
+          to = -1;
+          foreach (order_code[n]) begin
+            if (order_code[n] == leader && order_position[n] == 32 * window + 33)
+              from = n;
+            if (order_code[n] == codes - 1 && order_position[n] == 32 * window + 31)
+              to = n + 1;
+          end
+          if (from > to) begin
+            order_code.delete(from);
+            order_position.delete(from);
+            order_code.insert(to, leader);
+            order_position.insert(to, 32 * window + 33);
+          end
         end
 
       // Move each burst, with its code's end of the window, ahead of another code's end of the window
@@ -338,13 +374,21 @@ package llr_stimulus_pkg;
           order_position.delete(n);
         end
 
+      // Find the symbol that closes each window, to hold it back by close_gap cycles
+      for (int window = 0; window < 15; window++)
+        closing[window] = -1;
+      foreach (order_code[n])
+        closing[order_position[n] / 32] = n;
+
       // Send the TTI-start symbol, then the rest with strays mixed in
-      if (codes == 0) begin
-        push(KIND_FIRST, random.below(16), random.range(-9000, 9000), random.range(-9000, 9000), next_gap(plan));
-      end
+      if (codes == 0 || plan.first_code >= 0)
+        push(KIND_FIRST, (plan.first_code >= 0) ? plan.first_code : random.below(16), random.range(-9000, 9000),
+             random.range(-9000, 9000), next_gap(plan));
       foreach (order_code[n]) begin
         int code = order_code[n];
         int position = order_position[n];
+        if (n == plan.config_after && n > 0)
+          add_config(plan.config_codes, plan.config_retx, plan.config_scale, plan.config_clip, next_gap(plan));
         if (plan.stray_after >= 0 && n == plan.stray_after) begin
           for (int extra = 0; extra < strays; extra++)
             add_stray(plan.stray_code, next_gap(plan));
@@ -358,7 +402,8 @@ package llr_stimulus_pkg;
           add_reserved(next_gap(plan));
           reserved--;
         end
-        push(n == 0 ? KIND_FIRST : KIND_DATA, code, symbol_i[code][position], symbol_q[code][position], next_gap(plan));
+        push((n == 0 && plan.first_code < 0) ? KIND_FIRST : KIND_DATA, code, symbol_i[code][position], symbol_q[code][position],
+             (plan.close_gap > 0 && n == closing[position / 32]) ? plan.close_gap : next_gap(plan));
       end
       for (int n = 0; n < strays; n++)
         add_stray(plan.stray_code, next_gap(plan));

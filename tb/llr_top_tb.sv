@@ -143,6 +143,7 @@ module llr_top_tb;
   int packet_beat;
   llr_model_window packet_window;
   int windows_checked [CARRIERS];
+  int windows_in_error [CARRIERS];
   int retx_windows;
   int data_beats;
   int headers;
@@ -371,6 +372,8 @@ module llr_top_tb;
       if (last) begin
         packet_active = 0;
         windows_checked[packet_carrier]++;
+        if (packet_window.error)
+          windows_in_error[packet_carrier]++;
         if (packet_window.retx)
           retx_windows++;
         $display("cycle %0d: carrier %0d window %0d of TTI %0d, K %0d, retx %0d, error %0d, %0d beats match", cycle,
@@ -676,74 +679,92 @@ module llr_top_tb;
       fail("tags: no stored beat was discarded or flagged");
   endtask
 
-  task automatic test_errors();
+  // The write side's error cases on one carrier, returning the breaches and windows in error that they make
+  function automatic void add_error_traffic(int carrier, output int breaches, output int error_windows);
     llr_tti_plan plan;
-    $display("errors: reserved tags, early data, K = 0, leads, a breach, a lost symbol, codes at and above K");
-    out_ready_percent = 90;
-    stored_pace = 80;
+    breaches = 0;
+    error_windows = 3;
 
-    // Carrier 0: data before any configuration, then K = 0, then leads
-    for (int n = 0; n < 4; n++)
-      stream[0].add_stray(n, 0);
-    stream[0].add_reserved(0);
+    // Data and a reserved beat before any configuration, then K = 0 with strays
+    for (int n = 0; n < 3; n++)
+      stream[carrier].add_stray(random.below(16), 0);
+    stream[carrier].add_reserved(0);
     plan = plan_for(0, 1000, 20.0);
-    plan.stray_count = 3;
-    plan.stray_code = 2;
-    stream[0].add_tti(plan);
-    add_config(0, 3, 1);
+    plan.stray_count = 2;
+    plan.stray_code = random.below(16);
+    stream[carrier].add_tti(plan);
+
+    // Leads at every boundary, with reserved beats mixed in
+    add_config(carrier, 3, carrier[0]);
     plan = plan_for(3, 1000, 20.0);
     plan.order = ORDER_LEAD;
-    plan.reserved_count = 5;
-    stream[0].add_tti(plan);
+    plan.reserved_count = 3;
+    stream[carrier].add_tti(plan);
 
-    // Carrier 1: a breaking burst, then a lost symbol
-    add_config(1, 2, 0);
-    plan = plan_for(2, 1500, 20.0);
-    plan.add_breach(0, 7, 2);
-    stream[1].add_tti(plan);
-    plan = plan_for(2, 1500, 20.0);
-    plan.skip_code = 1;
-    plan.skip_position = 33;
-    stream[1].add_tti(plan);
-    add_config(1, 2, 1);
-    plan = plan_for(2, 1500, 20.0);
-    plan.length = 96;
-    stream[1].add_tti(plan);
+    // Bursts of every code, up to three windows ahead, four apart in each TTI
+    add_config(carrier, 15, !carrier[0]);
+    for (int slot = 0; slot < 16; slot++) begin
+      int code = (slot + 4 * carrier) % 15;
+      int window = 4 * (slot % 4);
+      int count = 1 + (29 * slot + 7 * carrier) % 95;
+      int last_window = -1;
+      if (slot % 4 == 0)
+        plan = plan_for(15, 1200, 20.0);
+      plan.add_breach(code, window, count);
+      for (int extra = 1; extra <= count && 32 * window + 32 + extra < 480; extra++) begin
+        breaches++;
+        if ((32 * window + 32 + extra) / 32 != last_window)
+          error_windows++;
+        last_window = (32 * window + 32 + extra) / 32;
+      end
+      if (slot % 4 == 3)
+        stream[carrier].add_tti(plan);
+    end
 
-    // Carrier 2: codes at and above K, K = 5 with index 11
-    add_config(2, 5, 1);
-    plan = plan_for(5, 1200, 20.0);
+    // A lost symbol, codes at and above K, then a configuration beat inside a TTI
+    add_config(carrier, 5, carrier[0]);
+    plan = plan_for(5, 1000, 20.0);
+    plan.skip_code = carrier;
+    plan.skip_position = 70 + 50 * carrier;
+    plan.first_code = 5 + carrier;
+    stream[carrier].add_tti(plan);
+    plan = plan_for(5, 1000, 20.0);
     plan.stray_count = 1;
     plan.stray_code = 11;
     plan.stray_after = 40;
     plan.length = 64;
-    stream[2].add_tti(plan);
-    plan = plan_for(5, 1200, 20.0);
+    stream[carrier].add_tti(plan);
+    plan = plan_for(5, 1000, 20.0);
     plan.stray_count = 2;
     plan.stray_code = 5;
     plan.stray_after = 300;
     plan.length = 96;
-    stream[2].add_tti(plan);
+    plan.add_late_config(200, 2, !carrier[0], 40, 12);
+    stream[carrier].add_tti(plan);
 
-    // Carrier 3: a short TTI, then recovery
-    add_config(3, 1, 0);
-    plan = plan_for(1, 1000, 20.0);
-    plan.length = 50;
-    stream[3].add_tti(plan);
-    add_config(3, 1, 1);
-    plan = plan_for(1, 1000, 20.0);
-    plan.reserved_count = 3;
-    stream[3].add_tti(plan);
+    // Recover under the pending configuration
+    plan = plan_for(2, 1000, 20.0);
+    stream[carrier].add_tti(plan);
+  endfunction
+
+  task automatic test_errors();
+    int breaches [CARRIERS];
+    int error_windows [CARRIERS];
+    $display("errors: on every carrier, early data, reserved tags, K = 0, leads, bursts, a lost symbol, codes at and above K");
+    out_ready_percent = 90;
+    stored_pace = 80;
+    for (int c = 0; c < CARRIERS; c++)
+      add_error_traffic(c, breaches[c], error_windows[c]);
     wait_idle();
     for (int c = 0; c < CARRIERS; c++) begin
       write_counts_t seen = model[c].counts;
       $display("carrier %0d model counts: before start %0d, K = 0 %0d, code range %0d, breaches %0d, short windows %0d, leads %0d",
                c, seen.before_start, seen.no_codes, seen.code_range, seen.breaches, seen.short_windows, seen.leads);
+      if (seen.before_start != 3 || seen.no_codes != 3 || seen.leads < 14 || seen.breaches != breaches[c] || seen.code_range != 4 ||
+          seen.short_windows != 3 || windows_in_error[c] != error_windows[c])
+        fail($sformatf("errors: carrier %0d, the stimulus did not make the designed cases (%0d breaches, %0d windows in error planned)",
+                       c, breaches[c], error_windows[c]));
     end
-    if (model[0].counts.before_start != 4 || model[0].counts.no_codes != 4 || model[0].counts.leads < 14 ||
-        model[1].counts.breaches != 2 || model[1].counts.short_windows != 1 || model[2].counts.code_range != 3 ||
-        model[3].counts.short_windows != 1)
-      fail("errors: the stimulus did not make the designed cases");
   endtask
 
   task automatic test_random();
@@ -758,10 +779,10 @@ module llr_top_tb;
       symbols[c] = 0;
       gap_percent[c] = random.chance(50) ? 0 : random.range(1, 20);
       gap_max[c] = random.range(1, 30);
-      while (symbols[c] < 2500) begin
+      while (symbols[c] < 5000) begin
         llr_tti_plan plan;
         if (random.chance(75)) begin
-          codes = random.chance(10) ? 0 : random.chance(15) ? random.range(5, 15) : random.range(1, 3);
+          codes = random.chance(10) ? 0 : random.chance(40) ? random.range(5, 15) : random.range(1, 3);
           add_config(c, codes, random.chance(50), random.below(2));
         end
         plan = random_plan(codes);
@@ -770,7 +791,7 @@ module llr_top_tb;
         if (codes > 1 && random.chance(15)) begin
           plan.order = ORDER_ROUND_ROBIN;
           for (int burst = random.range(1, 3); burst > 0; burst--)
-            plan.add_breach(random.range(0, codes - 2), random.range(0, 13), random.chance(20) ? random.range(5, 50) : random.range(1, 3));
+            plan.add_breach(random.below(codes), random.range(0, 13), random.chance(20) ? random.range(5, 50) : random.range(1, 3));
         end
         if (codes > 0 && random.chance(15)) begin
           plan.skip_code = random.below(codes);
@@ -782,8 +803,12 @@ module llr_top_tb;
         end
         if (random.chance(15))
           plan.reserved_count = random.range(1, 3);
-        stream[c].add_tti(plan);
         symbols[c] += codes * plan.length + 1;
+        if (random.chance(10)) begin
+          codes = random.range(0, 15);
+          plan.add_late_config(random.range(1, 400), codes, random.chance(50), random.range(0, 255), random.range(0, 15));
+        end
+        stream[c].add_tti(plan);
       end
     end
     for (int stall = 0; stall < 3; stall++) begin
@@ -809,6 +834,7 @@ module llr_top_tb;
       gap_percent[c] = 0;
       gap_max[c] = 1;
       windows_checked[c] = 0;
+      windows_in_error[c] = 0;
       sym_valid[c] = 0;
       sym_tag[c] = 0;
       sym_code[c] = 0;

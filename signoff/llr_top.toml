@@ -1,0 +1,46 @@
+include = "signoff/llr_top.limits.toml"
+design = "designs/llr_top.json"
+
+[files]
+synth = "build/llr_top/results/asap7/llr_top/base/1_2_yosys.v"
+odb = "build/llr_top/results/asap7/llr_top/base/6_final.odb"
+gds = "build/llr_top/results/asap7/llr_top/base/6_final.gds"
+
+[[mode]]                       # function; scan shift and the reset bypass held off
+name = "func"
+sdc = ["constraints/llr_top/func.sdc"]
+
+[[mode]]                       # scan shift at 100 MHz
+name = "shift"
+sdc = ["constraints/llr_top/shift.sdc"]
+
+[[macro]]                      # window buffer banks, typical view only
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]                      # window memory halves inside each partition
+name = "fakeram_256x64"
+
+[[macro]]                      # the carrier partition, placed four times from the abstract of its layout
+name = "llr_carrier"
+lef = "build/llr_top/carrier/llr_carrier.lef"
+gds = "build/llr_carrier/results/asap7/llr_carrier/base/6_final.gds"
+lib = { slow = "build/llr_top/carrier/llr_carrier_slow.lib", typical = "build/llr_top/carrier/llr_carrier_typ.lib", fast = "build/llr_top/carrier/llr_carrier_fast.lib" }
+
+[[crossing]]                   # test modes first: test_mode bypasses the synchronizer
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan modes test_mode passes rst_n around u_reset_sync, and the tester drives it in step with clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters only the two-flop synchronizer u_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains 0 to 3 are stitched after global placement, and each partition's chains inside its own layout"
