@@ -1,0 +1,7 @@
+# llr_top function mode
+
+# Hold scan shift and the reset bypass off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/llr_top/flow.sdc

@@ -1,0 +1,338 @@
+Floorplan
+=========
+
+The data flows from west to east. The four symbol streams enter on the west
+edge, the partitions demap them, and the LLR words converge on the window
+buffer at the east edge, where the combiner meets the HARQ streams. M7 is
+vertical, so no top signal can cross a partition from east to west on M7, and
+every horizontal top route runs in a central band at mid-height, the spine.
+The partitions sit in two columns above and below the spine with their pins
+facing it, and the two banks stand at the east edge with their pins facing
+west.
+
+Every coordinate below is computed by ``flow/llr_top/geometry.tcl`` from the
+partition's LEF view and the bank's LEF view, so you never type an outline
+twice. When the partition outline changes, rerun the top floorplan and take
+the new figures from the log of ``make top-floorplan``. The figures here
+belong to the partition outline of 109.728 x 75.6 um.
+
+Outlines
+--------
+
+========================  =====================  ==================  ===========
+Object                    Lower left (um)        Size (um)           Orientation
+========================  =====================  ==================  ===========
+Die                       (0, 0)                 293.76 x 209.79
+Core                      (1.08, 1.08)           291.60 x 207.63
+``u_carrier0``            (2.160, 132.030)       109.728 x 75.6      R0
+``u_carrier1``            (2.160, 2.160)         109.728 x 75.6      MX
+``u_carrier2``            (122.256, 132.030)     109.728 x 75.6      R0
+``u_carrier3``            (122.256, 2.160)       109.728 x 75.6      MX
+``u_bank0`` (fakeram)     (259.416, 124.704)     33.25 x 84.0        R0
+``u_bank1`` (fakeram)     (259.416, 1.080)       33.25 x 84.0        MX
+Monitor keep-out          (154.656, 83.430)      43.2 x 43.2
+========================  =====================  ==================  ===========
+
+The north partitions have their pins on their south edge. The south
+partitions are mirrored about the x axis (MX), so their pins face north. Both
+banks have their pins on the west edge, toward the combiner. The north bank is
+R0 and the south bank MX, so that the read ports of both banks lie next to the
+gap between them, where the combiner and the east pins meet.
+
+Derivation of the sizes
+-----------------------
+
+The partition outline, 109.728 x 75.6 um, comes from the partition flow at 54%
+starting utilization. The top adds these margins and channels:
+
+* Each partition stands 2.16 um from the die edge: 2 um rounded up to the
+  origin grid (five steps of 0.432 um in x, eight rows of 0.27 um in y).
+* The column channel between the west and middle columns is at least 10 um.
+  Rounding the middle column's origin up to the 0.432 um grid makes it
+  10.368 um.
+* The spine holds the keep-out with a channel of about 5.5 um above and below
+  it, so its height is the keep-out side plus 11 um.
+* The keep-out side is the square root of 3% of the die area, rounded up to
+  0.54 um (ten sites and two rows).
+
+The die height is twice the partition height, the two edge margins and the
+spine, rounded up to a row. The die width is 1.4 times the height, rounded up
+to the 0.432 um grid. Because the keep-out side depends on the die area and
+the die height on the spine, the script iterates until the side stops
+changing. It settles on a side of 43.2 um, which is 3.03% of a die of
+293.76 x 209.79 um.
+
+The east column, between the middle partitions and the banks, takes what is
+left of the width: 27.432 um. It holds about 2,300 um2 of cells, the bank
+control, the read prefetch and queue and the combiner, so the width is
+sufficient. If the partition grows, the die grows with it at the same aspect
+ratio, and so does the east column.
+
+Grids
+-----
+
+Partition origins lie on multiples of 0.432 um in x, which is a common multiple
+of the 0.054 um site and of the 0.036 um and 0.048 um pitches of the vertical
+layers M3 and M5. In y they lie on the 0.27 um row grid. The partition flow
+puts every partition pin on its own M5 track (0.012 + 0.048 n um from its
+origin), so each pin lands on a top M5 track in R0 and in MX alike. The banks'
+y origins are chosen so that their M4 pins land on the top's M4 tracks
+(0.012 + 0.048 n um): a multiple of 0.048 um for R0 and 0.024 um past one for
+MX. ``place_macro`` would move a macro to the nearest such place, and the
+macro script stops if it has to.
+
+Monitor keep-out
+----------------
+
+The process and thermal monitor of the power-management team needs a square of
+3% of the die, halo included. Its centre is at 0.6 of the die width from the
+west edge (176.256 um) and at mid-height, rounded to the row grid
+(105.030 um against 104.895 um). You will find these objects over it:
+
+=====================  =====================================================
+Layer or object        Over the keep-out
+=====================  =====================================================
+Cells                  none: a hard placement blockage, and no rows
+M1 to M5               none: a routing blockage on each layer
+M6, M7                 top signals may cross; no top supply straps on M6
+M8, M9                 the top's supply grid, continuous
+=====================  =====================================================
+
+For chip integration, the top's LEF leaves M1 to M5 open over the square from
+(154.656, 83.430) to (197.856, 126.630) um.
+
+Spine and fences
+----------------
+
+The spine runs from the top of the south partitions (77.76 um) to the bottom
+of the north partitions (132.03 um), 54.27 um. It is not a channel: it is cut
+into fenced regions, each with named logic, and so is the east column. Each
+fence is an exclusive region (odb ``dbRegion`` with a ``dbGroup``), and its
+cells are found by their hierarchical names, which synthesis keeps with
+``SYNTH_HIERARCHICAL = 1`` and ``SYNTH_MINIMUM_KEEP_SIZE = 0``.
+
+==============  ===============================================  =================================================
+Fence           Boxes (um)                                       Logic
+==============  ===============================================  =================================================
+spine_west      (4.32, 77.76) to (117.072, 132.03)               the four parsers with their skid buffers and
+                                                                 symbol credit, the grant stages and reset
+                                                                 stages of carriers 0 and 1
+spine_symbol    (117.072, 77.76) to (154.656, 132.03)            the symbol stages and reset stages of carriers 2
+                                                                 and 3, the LLR stages of carriers 0 and 1, the
+                                                                 reset synchronizer and the top's reset stage
+spine_packer    (197.856, 77.76) to (250.776, 132.03)            the packer with its staging words, the LLR
+                                                                 stages of carriers 2 and 3
+east_column     (231.984, 1.08) to (259.416, 77.76),             the bank control, the read prefetch and queue,
+                (250.776, 77.76) to (259.416, 132.03),           the combiner, the grant path of carriers 2 and 3
+                (231.984, 132.03) to (259.416, 208.71),
+                (259.416, 85.08) to (289.44, 124.704)
+==============  ===============================================  =================================================
+
+The packer holds about 1,100 um2 of cells, which would fill 60% of the
+34 um between the keep-out and the middle column, so its fence continues east
+in the spine band. A strip of 8.64 um along the banks' pin edge stays with the
+east column, so that the read side reaches every read pin and the gap between
+the banks. Cells that no name places (ties, top-level glue) join the fence of
+most of their neighbours before placement. Buffers that repair adds join the
+fence they stand in before each legalization (``flow/llr_top/adopt.tcl``),
+because the legalizer would otherwise push them out of the fences.
+
+These areas are plain, that is, in no fence:
+
+========================================  ==========  ==========================
+Area                                      Width (um)  Use
+========================================  ==========  ==========================
+Column channel, north and south of spine  10.368      clock trunk, south pins
+Keep-out channel above the keep-out       5.40        routing around the square
+Keep-out channel below the keep-out       5.67        routing around the square
+West port strip in the spine band         3.24        west port buffers
+East port strip between the banks         3.24        east port buffers
+Partition margins at the die edge         2.16        none
+========================================  ==========  ==========================
+
+Every plain area is at most 12 um wide, as the specification requires.
+``make check-channels`` measures this on the placed database (see
+`Floorplan checks`_).
+
+Pins
+----
+
+==========  =======  ====================================================
+Edge        Layer    Pins, in order
+==========  =======  ====================================================
+West        M4       the four symbol streams inside the spine band, 40
+                     pins each at 0.288 um, from north to south carrier
+                     0, 2, 3 and 1
+East        M6       the HARQ streams over 118 um around mid-height at
+                     0.192 um, clear of the M6 straps: stored and combined
+                     bits of each LLR side by side, handshakes and user
+                     fields between LLR 23 and 24, unused bits 240 to 255
+                     at the north end
+South       M5       clock, reset, scan enable, test mode and the 20 chain
+                     ends, inside the column channel at 0.096 um, clear of
+                     the M5 straps
+==========  =======  ====================================================
+
+The east pins reach the combiner over the banks on M5 to M7, because the banks
+block only M1 to M4. The top routes on M1 to M7, and M8 and M9 carry only
+supplies.
+
+Power grid
+----------
+
+=============  ======================  =======================================
+Layer          Width, pitch (um)       Extent
+=============  ======================  =======================================
+M1, M2         0.018 rails, 0.54       the top's own rows
+M5             0.12, pairs at 5.4      top areas and over the banks, cut at
+                                       the partitions and the keep-out
+M6             0.288, pairs at 5.4     top areas and over the banks, cut at
+                                       the partitions and the keep-out
+M7             0.544, pairs at 10.8    the whole core; lands on the partitions'
+                                       M6 supply pins
+M8             1.6, pairs at 21.6      the whole core, keep-out included
+M9             1.6, pairs at 21.6      the whole core; the top's supply pins
+=============  ======================  =======================================
+
+The banks' supply pins are M4 stripes across each macro, which the M5 straps
+cross. The V6 cuts between M6 and M7 are set 0.078 um apart and the V8 cuts
+between M8 and M9 0.114 um apart, because the tool's default arrays break
+the deck's V6 and V8 spacing. The platform gives M8 and M9 no resistance, so
+``flow/llr_top/layer_rc.tcl`` sets them to the resistance of a minimum-width
+wire in the platform's extraction rules (8.45e-3 and 8.89e-3 kohm per um).
+The top's share of the static drop is 2%.
+
+Clock
+-----
+
+The clock pin is at the middle of the south pins in the column channel. The
+channel stays free of fences, so the top tree can run north in it to the
+spine and from there to the four partition clock pins, the top's registers
+and the two banks. The tree is built in a later stage and is balanced against
+the partitions' insertion delay.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on both sides of the boundary. A budget is
+the part of the cycle that the top takes outside the partition pin, counted
+from the mean clock arrival, as the worst of the four positions:
+
+* An input budget is the top register's clock-to-output, its buffer and the
+  wire to the pin, plus 30 ps.
+* An output budget is the wire from the pin, a buffer and the top register's
+  setup, plus 30 ps.
+
+The 30 ps allow for a port register that lies up to 30 ps from the mean clock
+arrival, which is sign-off's window on ASAP7. The wire length L is the
+Manhattan distance from the farthest pin of the group to the far edge of the
+fence that holds the top register, on the side of the register's other end,
+with half the spine height (27.1 um) for the run across the spine. The test
+ports run straight to the top's south pins through a port buffer, so their
+budgets also carry the top's own 360 ps for those ports.
+
+Delays are from OpenSTA at SS in LVT with the 5% late derate: the SDFHx1
+clock-to-output into a BUFx4 is 84 ps with no wire, its setup is 28 ps, and
+the buffer is taken as 32 ps. The wire term is the added delay of an M5 wire
+of length L (the platform's setRC.tcl figures) between the BUFx4 and the next
+pin: 7.5 ps at 30 um, 18.6 at 60, 35.4 at 100, 60.4 at 150 and 91.4 at 200,
+interpolated between these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 8 8 8 8 8
+
+   * - Ports
+     - Top register and its fence
+     - L c0 (um)
+     - L c1 (um)
+     - L c2 (um)
+     - L c3 (um)
+     - Wire (ps)
+     - Budget (ps)
+   * - ``sym_*``, ``cfg_*`` in
+     - parser (spine_west) for 0 and 1, symbol stage (spine_symbol) for 2 and 3
+     - 59.5
+     - 59.5
+     - 66.9
+     - 66.9
+     - 21.5
+     - 140
+   * - ``cfg_grant`` in
+     - grant stage (spine_west) for 0 and 1, bank control (east_column) for 2 and 3
+     - 140.0
+     - 140.0
+     - 134.8
+     - 134.8
+     - 55.4
+     - 170
+   * - ``rst_n`` in
+     - reset stage, in spine_west for 0 and 1 and in spine_symbol for 2 and 3
+     - 103.4
+     - 103.4
+     - 103.4
+     - 103.4
+     - 37.1
+     - 160
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in
+     - south pin and its port buffer
+     - 213.5
+     - 159.3
+     - 213.5
+     - 159.3
+     - 99.8
+     - 520
+   * - ``sym_ready`` out
+     - parser (spine_west) for 0 and 1, credit stage (spine_symbol) for 2 and 3
+     - 59.5
+     - 59.5
+     - 66.9
+     - 66.9
+     - 21.5
+     - 120
+   * - ``llr_*`` out
+     - LLR stage, in spine_symbol for 0 and 1 and in spine_packer for 2 and 3
+     - 104.5
+     - 104.5
+     - 80.5
+     - 80.5
+     - 37.7
+     - 130
+   * - ``scan_out`` out
+     - port buffer and south pin
+     - 213.5
+     - 159.3
+     - 213.5
+     - 159.3
+     - 99.8
+     - 530
+
+The budgets are in ``constraints/llr_carrier/budgets.tcl`` as ``{min max}``
+pairs. The minimum is 0 for every port, so each partition meets hold with no
+help from the top wire. In scan shift every partition port gets 4 ns of the
+10 ns period, as the top's own ports do.
+
+Floorplan checks
+----------------
+
+Two scripts hold the placed top to the floorplan rules. Each reads the
+database that you name in ``TOP_CHECK_DB`` (the placed top by default) and
+prints one line per item and a last line with PASS or FAIL.
+
+=========================  =========================================================
+Target                     What it checks
+=========================  =========================================================
+``make check-channels``    Every gap between two facing outlines (partitions, banks,
+                           keep-out), and the whole core: no square wider than 12 um
+                           fits in an area that neither an outline nor a fence box
+                           with placed cells of its own group covers.
+``make check-pin-tracks``  Every signal pin of every partition copy has its centre
+                           line on the top's track grid of its layer, in all four
+                           positions.
+=========================  =========================================================
+
+``make check-channels-case`` and ``make check-pin-tracks-case`` run each check on
+its bad case in ``tests/cases`` and pass only when the check fails there. The
+channel case leaves 16 um between two partitions with a fence over part of the
+gap. The pin case puts one mirrored partition at x = 2.000 um, which sets every
+M5 pin 16 nm off the nearest top track.

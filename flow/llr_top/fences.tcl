@@ -1,0 +1,185 @@
+# Spine and east column fences
+
+# Logic of each fence, by hierarchical instance path
+# Each stage sits in the fence next to the partition pins that it serves. The
+# LLR stages of carriers 0 and 1 sit west of the keep-out, those of carriers 2
+# and 3 next to the packer.
+set ::fence_logic {
+  spine_west {
+    {g_carrier\[[0-3]\].u_parser/*}
+    {g_carrier\[[01]\].u_sym_*}
+    {g_carrier\[[01]\].u_grant/*}
+    {g_carrier\[[01]\].u_reset/*}
+  }
+  spine_symbol {
+    {g_carrier\[[23]\].u_sym_*}
+    {g_carrier\[[23]\].u_reset/*}
+    {g_carrier\[[01]\].u_llr_*}
+    {u_reset_top/*}
+  }
+  spine_packer {
+    {u_packer/*}
+    {g_carrier\[[23]\].u_llr_*}
+  }
+  east_column {
+    {g_carrier\[[23]\].u_grant/*}
+    {u_bank_ctrl/*}
+    {u_drain/*}
+    {u_combiner/*}
+  }
+}
+
+# Logic that stays out of every fence
+# The reset synchronizer sits next to the rst_n pin in the column channel, so
+# that the asynchronous wire stays short.
+set ::fence_free {
+  {u_reset_sync/*}
+}
+
+# Instance path without the escapes that hierarchical names carry
+proc llr_path {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc llr_matches {path patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $path]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc llr_movable_cell {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [$master getType] eq "CORE" && ![$inst isFixed]}
+}
+
+# Create one exclusive region and group for each fence and fill it by name
+proc llr_fence_create {} {
+  set block [ord::get_db_block]
+  set placed 0
+  dict for {fence boxes} [dict get $::floorplan fences] {
+    set region [odb::dbRegion_create $block $fence]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    odb::dbGroup_create $region $fence
+  }
+  foreach inst [$block getInsts] {
+    if {![llr_movable_cell $inst]} {
+      continue
+    }
+    set path [llr_path $inst]
+    dict for {fence logic} $::fence_logic {
+      if {[llr_matches $path $logic]} {
+        [$block findGroup $fence] addInst $inst
+        incr placed
+        break
+      }
+    }
+  }
+  utl::info FLW 901 "Fences take $placed cells by name."
+}
+
+# Give each ungrouped cell the group that most of its neighbours share
+# Nets with more than 32 loads (reset, scan enable, clock) say nothing about place.
+proc llr_fence_adopt_by_net {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![llr_movable_cell $inst] || [$inst getGroup] ne "NULL" || [llr_matches [llr_path $inst] $::fence_free]} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 33} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict incr votes [$group getName]
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      [$block findGroup $best] addInst $inst
+      incr adopted
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  utl::info FLW 902 "Fences take $adopted more cells by connection."
+}
+
+# Give each ungrouped placed cell the group of the fence it sits in
+# Repair and tree buffers join no group, and the legalizer would push them out of
+# the fences, far from the nets they drive.
+proc llr_fence_adopt_by_place {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {![llr_movable_cell $inst] || [$inst getGroup] ne "NULL" || ![$inst isPlaced]
+        || [llr_matches [llr_path $inst] $::fence_free]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      if {[$region getRegionType] ne "EXCLUSIVE"} {
+        continue
+      }
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr adopted
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  utl::info FLW 903 "Fences take $adopted placed cells by location."
+}
+
+# Print each fence's area, cells and fill
+proc llr_fence_report {} {
+  set block [ord::get_db_block]
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  set square [expr {double($microns) * $microns}]
+  set loose 0
+  foreach inst [$block getInsts] {
+    if {[llr_movable_cell $inst] && [$inst getGroup] eq "NULL"} {
+      incr loose
+    }
+  }
+  foreach region [$block getRegions] {
+    set area 0.0
+    foreach box [$region getBoundaries] {
+      set area [expr {$area + double([$box getDX]) * [$box getDY] / $square}]
+    }
+    set cells 0
+    set cell_area 0.0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        incr cells
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $square}]
+      }
+    }
+    puts [format "fence %-13s %8.1f um2  %6d cells  %8.1f um2 of cells  %5.1f%%" \
+      [$region getName] $area $cells $cell_area [expr {100.0 * $cell_area / $area}]]
+  }
+  puts "cells in no fence: $loose"
+}

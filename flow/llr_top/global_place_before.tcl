@@ -1,0 +1,9 @@
+# Keep-out before global placement
+
+source $::env(TOP_FLOW)/keepout.tcl
+
+# Lift the keep-out's blockage while the global placer runs
+# The placer counts a placement blockage against the area of every fence, and
+# so stops with GPL-0301 at the packer's fence. The keep-out has no rows, so no
+# cell lands there meanwhile, and global_place_after.tcl puts the blockage back.
+llr_keepout_lift

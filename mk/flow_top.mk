@@ -1,0 +1,138 @@
+# Top level flow targets
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(TOP_ROOT)/flow/common.mk
+
+TOP_CONFIG = $(TOP_ROOT)/flow/llr_top/config.mk
+TOP_FLOW = $(TOP_ROOT)/flow/llr_top
+TOP_WORK = $(TOP_ROOT)/build/llr_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/llr_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/llr_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/llr_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Partition views
+# The top places the partition from an abstract of its placed database. Until
+# the partition is placed, TOP_CARRIER_STAGE=2_floorplan takes its floorplan.
+TOP_CARRIER_STAGE ?= 3_place
+TOP_CARRIER_RESULTS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base
+TOP_CARRIER_VIEWS = $(TOP_WORK)/carrier
+TOP_CARRIER_CONFIG = $(TOP_ROOT)/flow/llr_carrier/config.mk
+TOP_ABSTRACT = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CARRIER_CONFIG) \
+	WORK_HOME=$(TOP_CARRIER_VIEWS) RESULTS_DIR=$(TOP_CARRIER_VIEWS) LOG_DIR=$(TOP_CARRIER_VIEWS)/logs \
+	REPORTS_DIR=$(TOP_CARRIER_VIEWS)/reports OBJECTS_DIR=$(TOP_CARRIER_VIEWS)/objects \
+	ABSTRACT_SOURCE=$(TOP_CARRIER_STAGE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stage inputs
+# A stage reruns when the content of its inputs or of the stage before it
+# changes, never for a date. Each stage reads its own section of config.mk.
+top_section = awk -v want='$(1)' 'BEGIN { section = "head" } \
+	/^\# (Partition views|Synthesis|Macros and their views|Constraints|Floorplan|Placement|Timing repair)$$/ { section = substr($$0, 3) } \
+	section ~ ("^(" want ")$$") { print }' $(TOP_CONFIG)
+TOP_ABSTRACT_INPUTS = cat $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).sdc \
+	$(TOP_ROOT)/flow/common.mk; echo "$(TOP_CARRIER_STAGE) $(FLOW_HOME)"
+TOP_SYNTH_INPUTS = $(call top_section,head|Synthesis); \
+	cat $(TOP_ROOT)/flow/common.mk $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common/*.sv \
+	$(TOP_ROOT)/rtl/carrier/*.sv)) $(TOP_ROOT)/constraints/llr_top/flow.sdc $(TOP_FLOW)/synth_blackbox.tcl; \
+	echo "$(FLOW_DONT_USE) $(FLOW_HOME)"
+TOP_FLOORPLAN_INPUTS = cat $(TOP_STAMPS)/synth $(TOP_STAMPS)/abstract; \
+	$(call top_section,Macros and their views|Constraints|Floorplan|Timing repair); \
+	cat $(addprefix $(TOP_FLOW)/,geometry.tcl die.tcl pins.tcl scan_swap.tcl macros.tcl keepout.tcl regions.tcl fences.tcl pdn.tcl pdn_open.tcl layer_rc.tcl)
+TOP_PLACE_INPUTS = cat $(TOP_STAMPS)/floorplan; $(call top_section,Placement); \
+	cat $(addprefix $(TOP_FLOW)/,global_place_before.tcl global_place_after.tcl scan_stitch.tcl adopt.tcl)
+
+# Run one stage if its inputs changed
+# Arguments: stage, command that prints its inputs, command that builds it, result file.
+top_run = @mkdir -p $(TOP_STAMPS); \
+	hash=$$( { $(2); } | sha256sum | cut -c1-16 ); \
+	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(4) ]; then \
+		echo "llr_top $(1): inputs unchanged, result kept"; \
+	else \
+		echo "llr_top $(1): running, inputs $$hash"; \
+		rm -f $(TOP_STAMPS)/$(1); \
+		$(3) && echo $$hash > $(TOP_STAMPS)/$(1); \
+	fi
+
+# Stages
+.PHONY: top-abstract top-synth top-floorplan top-place
+top-abstract:
+	$(call top_run,abstract,$(TOP_ABSTRACT_INPUTS),$(TOP_ABSTRACT_BUILD),$(TOP_CARRIER_VIEWS)/llr_carrier.lef)
+
+top-synth:
+	$(call top_run,synth,$(TOP_SYNTH_INPUTS),$(TOP_ORFS) do-yosys-canonicalize do-yosys,$(TOP_RESULTS)/1_2_yosys.v)
+
+top-floorplan: top-synth top-abstract
+	$(call top_run,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS) do-1_synth do-floorplan,$(TOP_RESULTS)/2_floorplan.odb)
+
+top-place: top-floorplan
+	$(call top_run,place,$(TOP_PLACE_INPUTS),$(TOP_ORFS) do-place,$(TOP_RESULTS)/3_place.odb)
+
+# Slack, cell count and fence fill of the placed top
+.PHONY: top-report
+top-report: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_top
+
+# Write the partition's views, one corner a session
+# write_timing_model counts the clock port's driver into every arc, so the
+# partition's SDC is copied without its set_driving_cell lines. With several
+# corners loaded, every view would get the slow clock-to-output.
+TOP_ABSTRACT_BUILD = mkdir -p $(TOP_CARRIER_VIEWS) && \
+	cp $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_CARRIER_VIEWS)/ && \
+	grep -v '^set_driving_cell' $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).sdc \
+		> $(TOP_CARRIER_VIEWS)/$(TOP_CARRIER_STAGE).sdc && \
+	$(TOP_ABSTRACT) do-generate_abstract CORNERS=slow && \
+	$(TOP_ABSTRACT) do-generate_abstract CORNERS=fast && \
+	$(TOP_ABSTRACT) do-generate_abstract CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# Floorplan checks on the placed top
+# TOP_CHECK_DB names another database, for instance the floorplan's.
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+TOP_CHECK = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: check-channels check-pin-tracks
+check-channels:
+	CHECK_DB=$(TOP_CHECK_DB) $(TOP_CHECK) $(TOP_ROOT)/scripts/check_channels.tcl
+
+check-pin-tracks:
+	CHECK_DB=$(TOP_CHECK_DB) $(TOP_CHECK) $(TOP_ROOT)/scripts/check_pin_tracks.tcl
+
+# Show that each check fails on its bad case
+# Each case is a small layout that breaks the rule once; the target passes only
+# when the check fails on it with the expected message.
+.PHONY: check-channels-case check-pin-tracks-case
+check-channels-case:
+	@echo "check_channels: running on tests/cases/check_channels, which must fail"
+	@! CHECK_LEF="$(TOP_ROOT)/tests/cases/check_channels/outlines.lef" \
+		CHECK_DEF=$(TOP_ROOT)/tests/cases/check_channels/wide_gap.def \
+		$(TOP_CHECK) $(TOP_ROOT)/scripts/check_channels.tcl 2>&1 | tee $(TOP_WORK)/check_channels_case.log \
+		| grep -q '^check_channels: PASS'
+	@grep -q '^check_channels: FAIL' $(TOP_WORK)/check_channels_case.log
+	@echo "check_channels: failed on its bad case, as it must"
+
+check-pin-tracks-case:
+	@echo "check_pin_tracks: running on tests/cases/check_pin_tracks, which must fail"
+	@! CHECK_LEF="$(TOP_ROOT)/tests/cases/check_pin_tracks/partition.lef" \
+		CHECK_DEF=$(TOP_ROOT)/tests/cases/check_pin_tracks/off_track.def \
+		$(TOP_CHECK) $(TOP_ROOT)/scripts/check_pin_tracks.tcl 2>&1 | tee $(TOP_WORK)/check_pin_tracks_case.log \
+		| grep -q '^check_pin_tracks: PASS'
+	@grep -q '^check_pin_tracks: FAIL' $(TOP_WORK)/check_pin_tracks_case.log
+	@echo "check_pin_tracks: failed on its bad case, as it must"
+
+# Picture of the placed top
+TOP_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram7_256x256.lef) $(TOP_CARRIER_VIEWS)/llr_carrier.lef
+
+.PHONY: top-image
+top-image: top-place
+	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_DEF=$(TOP_WORK)/llr_top_place.def \
+		$(TOP_CHECK) $(TOP_FLOW)/image_def.tcl
+	klayout -zz -rd def_file=$(TOP_WORK)/llr_top_place.def -rd lefs="$(TOP_IMAGE_LEFS)" \
+		-rd png=$(TOP_WORK)/llr_top_place.png -r $(TOP_FLOW)/image.py
+
+# Early sign-off on the placed top
+.PHONY: top-signoff-early
+top-signoff-early: top-place
+	cd $(TOP_ROOT) && signoff run signoff/llr_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_top

@@ -1,0 +1,76 @@
+include = "signoff/llr_carrier.limits.toml"
+design = "designs/llr_carrier.json"
+
+[files]
+synth = "build/llr_carrier/results/asap7/llr_carrier/base/1_2_yosys.v"
+odb = "build/llr_carrier/results/asap7/llr_carrier/base/6_final.odb"
+gds = "build/llr_carrier/results/asap7/llr_carrier/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llr_carrier/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llr_carrier/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Port budgets, as constraints/llr_carrier/budgets.tcl derives them from the top floorplan
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.140]
+output_ns = [0.0, 0.120]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.140]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "llr_*"
+modes = ["func"]
+output_ns = [0.0, 0.130]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.160]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low and leaves scan_in unread; the flow swaps in scan flops and stitches the chains after global placement"
