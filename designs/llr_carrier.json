@@ -54,7 +54,7 @@
       "+test=random +stages=3 +seed=2",
       "+test=random +stages=1 +seed=3"
     ],
-    "seconds": 4
+    "seconds": 8
   },
   "spec": "doc/specification.rst",
   "model": "model/llr_model_pkg.sv",
@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/llr_carrier/config.mk",
     "sdc": [
-      "constraints/llr_carrier/func.sdc",
-      "constraints/llr_carrier/shift.sdc"
+      "constraints/llr_carrier/flow.sdc"
     ]
   },
   "goal": {

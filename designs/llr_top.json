@@ -63,9 +63,10 @@
       "+test=tags",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ],
-    "seconds": 12
+    "seconds": 20
   },
   "spec": "doc/specification.rst",
   "model": "model/llr_model_pkg.sv",
@@ -78,8 +79,7 @@
   "flow": {
     "config": "flow/llr_top/config.mk",
     "sdc": [
-      "constraints/llr_top/func.sdc",
-      "constraints/llr_top/shift.sdc"
+      "constraints/llr_top/flow.sdc"
     ]
   },
   "goal": {

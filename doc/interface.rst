@@ -239,6 +239,10 @@ rise within 8 cycles after that. A beat taken at either of the first two
 rising edges after ``rst_n`` falls is lost. Reset clears every window, the pending configuration, the TTI
 numbers and the banks.
 
+With ``test_mode`` = 1 the reset bypasses the synchronizer and every reset
+pipeline register, so every register is reset at each rising edge at which
+``rst_n`` is low, and a reset that spans one rising edge is enough.
+
 Partition ports
 ---------------
 

@@ -114,7 +114,8 @@ the blind amplitude and accumulates two sums:
    C = sum over both components of |x| * L       (28 bits)
    E = sum over both components of L * L         (16 bits)
 
-C is the sum of Re(y d*) and E the sum of |d|^2 for the decisions d.
+C is the sum of Re(y conj(d)) and E the sum of the squared magnitudes of the
+decisions d.
 
 Refine solve
 ------------
@@ -126,8 +127,8 @@ Refine solve
    var  = max(1, (R * W[K]) >> 24)                noise per dimension, LSB^2
    Num  = scale * A'
 
-The residual follows from S2 = sum |y|^2, because the sum of |y - A' d|^2
-equals S2 - C A' when A' = C / E. The floor of one LSB keeps a noiseless
+The residual follows from S2, the sum of the squared magnitudes of y, because
+the sum of the squared magnitudes of y - A'd equals S2 - C A' when A' = C / E. The floor of one LSB keeps a noiseless
 window finite.
 
 The LLR scale is a 12-bit mantissa G and an exponent e with
@@ -145,23 +146,23 @@ the clip, and above 27 every LLR rounds to 0.
 LLR pass
 --------
 
-The second read pass computes, for each component x with u = |16 x| and the
+The second read pass computes, for each component x with u = 16 abs(x) and the
 refined amplitude A', three terms t in units of 1/16 LSB, taken from the exact
 max-log distances of the Gray-labelled 8-level component:
 
-============  ===============  ==========================================
-Bit           Region of u      t
-============  ===============  ==========================================
-sign (i1/q1)  u < 2A'          4 u
-              u < 4A'          8 u - 8 A'
-              u < 6A'          12 u - 24 A'
-              otherwise        16 u - 48 A'
-outer (i2/q2) u < 2A'          24 A' - 8 u
-              u < 6A'          16 A' - 4 u
-              otherwise        40 A' - 8 u
-inner (i3/q3) u < 4A'          4 u - 8 A'
-              otherwise        24 A' - 4 u
-============  ===============  ==========================================
+================  ===============  ====================
+Bit               Region of u      t
+================  ===============  ====================
+sign (i1, q1)     u < 2A'          4 u
+                  u < 4A'          8 u - 8 A'
+                  u < 6A'          12 u - 24 A'
+                  otherwise        16 u - 48 A'
+outer (i2, q2)    u < 2A'          24 A' - 8 u
+                  u < 6A'          16 A' - 4 u
+                  otherwise        40 A' - 8 u
+inner (i3, q3)    u < 4A'          4 u - 8 A'
+                  otherwise        24 A' - 4 u
+================  ===============  ====================
 
 The sign term takes the sign of x (negated for x < 0); the other two do not
 depend on it. The terms are continuous at every region edge, so the result

@@ -27,6 +27,34 @@ lef = "build/llr_top/carrier/llr_carrier.lef"
 gds = "build/llr_carrier/results/asap7/llr_carrier/base/6_final.gds"
 lib = { slow = "build/llr_top/carrier/llr_carrier_slow.lib", typical = "build/llr_top/carrier/llr_carrier_typ.lib", fast = "build/llr_top/carrier/llr_carrier_fast.lib" }
 
+[[timing.port]]                # scan ports in function mode, where case analysis holds them still
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]                # asynchronous reset, bounded by set_max_delay into u_reset_sync
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[crossing]]                   # test modes first: test_mode bypasses the synchronizer
 scheme = "other"
 from = ["rst_n"]

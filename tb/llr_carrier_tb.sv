@@ -669,7 +669,7 @@ module llr_carrier_tb;
     write_counts_t seen;
     int planned_breaches = 3;
     int planned_error_windows = 4;
-    $display("errors: early data, K = 0, leads, a breach, a lost symbol, codes at and above K, short TTIs");
+    $display("errors: early data, K = 0, leads, a breach, a lost symbol, codes at and above K, symbols past the TTI, short TTIs");
     grant_mode = GRANT_RANDOM;
 
     // Data before the first TTI start and before the first configuration
@@ -682,7 +682,11 @@ module llr_carrier_tb;
     for (int n = 0; n < 4; n++)
       stream.add_stray(0, 0);
 
-    // Leads at every boundary, within the contract
+    // Leads at every boundary, within the contract, at K = 15 and K = 3
+    stream.add_config(15, 0, 20, 15);
+    plan = plan_for(15, 1000, 20.0);
+    plan.order = ORDER_LEAD;
+    stream.add_tti(plan);
     stream.add_config(3, 0, 20, 15);
     plan = plan_for(3, 1000, 20.0);
     plan.order = ORDER_LEAD;
@@ -708,6 +712,10 @@ module llr_carrier_tb;
           planned_error_windows++;
         last_window = (32 * window + 32 + extra) / 32;
       end
+
+      // Follow the last of them with a symbol past the end of the TTI on every code
+      if (code == 14)
+        plan.extra_count = 1;
       if (code % 4 == 3 || code == 14)
         stream.add_tti(plan);
     end
@@ -751,7 +759,7 @@ module llr_carrier_tb;
     $display("model counts: before start %0d, K = 0 %0d, code range %0d, breaches %0d, beyond TTI %0d, short windows %0d, leads %0d",
              seen.before_start, seen.no_codes, seen.code_range, seen.breaches, seen.beyond_tti, seen.short_windows, seen.leads);
     if (seen.before_start != 5 || seen.no_codes != 4 + 6 + 5 + 2 || seen.code_range != 4 || seen.breaches != planned_breaches ||
-        seen.short_windows != 3 || seen.leads < 14)
+        seen.short_windows != 3 || seen.leads < 28 || seen.beyond_tti != 15)
       fail("errors: the stimulus did not make the designed cases");
     if (error_windows != planned_error_windows)
       fail($sformatf("errors: %0d windows in error, the bursts and the codes out of range make %0d", error_windows,

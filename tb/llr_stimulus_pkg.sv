@@ -123,6 +123,7 @@ package llr_stimulus_pkg;
     int stray_code;
     int stray_after;
     int reserved_count;
+    int extra_count;
     int close_gap;
     int first_code;
     int config_after;
@@ -144,6 +145,7 @@ package llr_stimulus_pkg;
       stray_code = 15;
       stray_after = -1;
       reserved_count = 0;
+      extra_count = 0;
       config_after = -1;
       close_gap = 0;
       first_code = -1;
@@ -208,6 +210,11 @@ package llr_stimulus_pkg;
 
     function void add_stray(int code, int gap = 0);
       push(KIND_DATA, code, random.range(-20000, 20000), random.range(-20000, 20000), gap);
+    endfunction
+
+    function int large_sample();
+      int size = random.range(16384, 32767);
+      return random.chance(50) ? -size : size;
     endfunction
 
     function void add_reserved(int gap = 0);
@@ -300,22 +307,35 @@ package llr_stimulus_pkg;
           end
       end
 
-      // Move each window's lead symbol ahead of the other codes' last symbols
+      // Move each window's lead symbol ahead of another code's last symbol of the window,
+      // taking the codes as leader from the last one down so that the last code leads too
       if (plan.order == ORDER_LEAD && codes > 1)
         for (int window = 0; window < 14; window++) begin
-          int leader = window % (codes - 1);
+          int leader = codes - 1 - window % codes;
+          int follower = (leader + 1) % codes;
           int from = -1;
           int to = -1;
-          foreach (order_code[n]) begin
-            if (order_code[n] == leader && order_position[n] == 32 * window + 32)
+
+          // Take out the leader's last symbol of the window and its lead symbol
+          foreach (order_code[n])
+            if (order_code[n] == leader && order_position[n] == 32 * window + 31)
               from = n;
-            if (order_code[n] == leader + 1 && order_position[n] == 32 * window + 31)
-              to = n;
-          end
           order_code.delete(from);
           order_position.delete(from);
+          foreach (order_code[n])
+            if (order_code[n] == leader && order_position[n] == 32 * window + 32)
+              from = n;
+          order_code.delete(from);
+          order_position.delete(from);
+
+          // Put both back just before the follower's last symbol of the window
+          foreach (order_code[n])
+            if (order_code[n] == follower && order_position[n] == 32 * window + 31)
+              to = n;
           order_code.insert(to, leader);
           order_position.insert(to, 32 * window + 32);
+          order_code.insert(to, leader);
+          order_position.insert(to, 32 * window + 31);
 
           // Let the leader go on right after the symbol that closes the window
           from = -1;
@@ -323,7 +343,7 @@ package llr_stimulus_pkg;
           foreach (order_code[n]) begin
             if (order_code[n] == leader && order_position[n] == 32 * window + 33)
               from = n;
-            if (order_code[n] == codes - 1 && order_position[n] == 32 * window + 31)
+            if (order_position[n] == 32 * window + 31)
               to = n + 1;
           end
           if (from > to) begin
@@ -409,6 +429,11 @@ package llr_stimulus_pkg;
         add_stray(plan.stray_code, next_gap(plan));
       for (int n = 0; n < reserved; n++)
         add_reserved(next_gap(plan));
+
+      // Send large symbols past the TTI's last one on every code, which must be dropped
+      for (int extra = 0; extra < plan.extra_count; extra++)
+        for (int code = 0; code < codes; code++)
+          push(KIND_DATA, code, large_sample(), large_sample(), next_gap(plan));
       ttis++;
     endfunction
   endclass

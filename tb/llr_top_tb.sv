@@ -448,7 +448,7 @@ module llr_top_tb;
       $finish;
     end
     if (in_reset || scrambling) begin
-      if (in_reset && edges_in_reset >= 2)
+      if (in_reset && edges_in_reset >= (test_mode ? 1 : 2))
         check_reset_outputs();
       drive_random_inputs();
     end else if (resets_done > 0) begin
@@ -488,6 +488,32 @@ module llr_top_tb;
       ready_seen[c] = 0;
     stored_ready_seen = 0;
     $display("cycle %0d: reset released after %0d cycles", cycle, length);
+  endtask
+
+  // Reset in step with clk, as the tester drives it when test_mode bypasses the synchronizer
+  task automatic start_test_reset();
+    @(negedge clk);
+    #(period_ns * 0.1);
+    rst_n = 0;
+    in_reset = 1;
+    edges_in_reset = 0;
+    clear_state();
+    $display("cycle %0d: reset asserted in test mode", cycle);
+  endtask
+
+  task automatic end_test_reset(int length);
+    repeat (length)
+      @(posedge clk);
+    @(negedge clk);
+    #(period_ns * 0.1);
+    rst_n = 1;
+    in_reset = 0;
+    resets_done++;
+    release_cycle = cycle;
+    for (int c = 0; c < CARRIERS; c++)
+      ready_seen[c] = 0;
+    stored_ready_seen = 0;
+    $display("cycle %0d: reset released after %0d cycle in test mode", cycle, length);
   endtask
 
   function automatic bit busy();
@@ -717,6 +743,10 @@ module llr_top_tb;
           error_windows++;
         last_window = (32 * window + 32 + extra) / 32;
       end
+
+      // Follow the last of them with a symbol past the end of the TTI on every code
+      if (slot == 15)
+        plan.extra_count = 1;
       if (slot % 4 == 3)
         stream[carrier].add_tti(plan);
     end
@@ -745,12 +775,19 @@ module llr_top_tb;
     // Recover under the pending configuration
     plan = plan_for(2, 1000, 20.0);
     stream[carrier].add_tti(plan);
+
+    // Lead with every code but code 0 at K = 15. Take fixed settings here, since a draw from the
+    // bench's generator would change the settings, and so the LLRs, of every later carrier.
+    stream[carrier].add_config(15, carrier[0], 20, 15);
+    plan = plan_for(15, 1000, 20.0);
+    plan.order = ORDER_LEAD;
+    stream[carrier].add_tti(plan);
   endfunction
 
   task automatic test_errors();
     int breaches [CARRIERS];
     int error_windows [CARRIERS];
-    $display("errors: on every carrier, early data, reserved tags, K = 0, leads, bursts, a lost symbol, codes at and above K");
+    $display("errors: on every carrier, early data, reserved tags, K = 0, leads, bursts, symbols past the TTI, a lost symbol, codes at and above K");
     out_ready_percent = 90;
     stored_pace = 80;
     for (int c = 0; c < CARRIERS; c++)
@@ -758,10 +795,10 @@ module llr_top_tb;
     wait_idle();
     for (int c = 0; c < CARRIERS; c++) begin
       write_counts_t seen = model[c].counts;
-      $display("carrier %0d model counts: before start %0d, K = 0 %0d, code range %0d, breaches %0d, short windows %0d, leads %0d",
-               c, seen.before_start, seen.no_codes, seen.code_range, seen.breaches, seen.short_windows, seen.leads);
-      if (seen.before_start != 3 || seen.no_codes != 3 || seen.leads < 14 || seen.breaches != breaches[c] || seen.code_range != 4 ||
-          seen.short_windows != 3 || windows_in_error[c] != error_windows[c])
+      $display("carrier %0d model counts: before start %0d, K = 0 %0d, code range %0d, breaches %0d, beyond TTI %0d, short windows %0d, leads %0d",
+               c, seen.before_start, seen.no_codes, seen.code_range, seen.breaches, seen.beyond_tti, seen.short_windows, seen.leads);
+      if (seen.before_start != 3 || seen.no_codes != 3 || seen.leads < 28 || seen.breaches != breaches[c] || seen.code_range != 4 ||
+          seen.beyond_tti != 15 || seen.short_windows != 3 || windows_in_error[c] != error_windows[c])
         fail($sformatf("errors: carrier %0d, the stimulus did not make the designed cases (%0d breaches, %0d windows in error planned)",
                        c, breaches[c], error_windows[c]));
     end
@@ -818,6 +855,39 @@ module llr_top_tb;
     wait_idle();
   endtask
 
+  // Every register takes its reset straight from rst_n in test mode, so a reset that spans a single
+  // clock edge must clear every pipeline, queue and handshake, in the top and in each partition alike.
+  task automatic test_test_mode();
+    int codes [CARRIERS] = '{2, 5, 9, 15};
+    $display("test_mode: resets of one cycle in mid-traffic with test_mode high, outputs low from the first edge");
+    out_ready_percent = 90;
+    stored_pace = 70;
+    for (int round = 0; round < 6; round++) begin
+      for (int c = 0; c < CARRIERS; c++)
+        add_ttis(c, codes[(c + round) % CARRIERS], 1, 480, round[0] ^ c[0], 20.0);
+
+      // Break in at a random point, in some rounds with harq_out held so that grants wait
+      wait_cycles(random.range(300, 2000));
+      if (round % 3 == 1) begin
+        stall_until = cycle + random.range(300, 1200);
+        wait_cycles(random.range(200, 1200));
+      end
+      $display("cycle %0d: one-cycle reset in mid-traffic, harq_out_tvalid %0d, packet %0d", cycle, harq_out_tvalid, packet_active);
+      start_test_reset();
+      stall_until = 0;
+
+      // Offer new traffic in the first cycle after release
+      for (int c = 0; c < CARRIERS; c++)
+        add_ttis(c, codes[(c + round + 1) % CARRIERS], 1, 96, c[0], 20.0);
+      end_test_reset(1);
+      wait_cycles(12);
+      for (int c = 0; c < CARRIERS; c++)
+        if (first_offer[c] != release_cycle + 1)
+          fail($sformatf("carrier %0d first offered %0d cycles after release", c, first_offer[c] - release_cycle));
+      wait_idle();
+    end
+  endtask
+
   // Run
 
   initial begin
@@ -863,15 +933,23 @@ module llr_top_tb;
     clear_state();
     $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
 
-    // Reset, from a random start in the reset test
-    if (test_name == "reset" || test_name == "random") begin
+    // Reset, from a random start in the reset tests
+    if (test_name == "reset" || test_name == "random" || test_name == "test_mode") begin
       rst_n = 1;
       scrambling = 1;
       wait_cycles(random.range(20, 200));
       scrambling = 0;
     end
-    start_reset();
-    end_reset(test_name == "reset" ? 16 : 20);
+    if (test_name == "test_mode") begin
+      // Shorten the watchdog, because a partition that leaves reset late can leave a grant that never ends
+      watchdog_cycles = 80000;
+      test_mode = 1;
+      start_test_reset();
+      end_test_reset(1);
+    end else begin
+      start_reset();
+      end_reset(test_name == "reset" ? 16 : 20);
+    end
 
     case (test_name)
       "workload": test_workload();
@@ -882,6 +960,7 @@ module llr_top_tb;
       "tags": test_tags();
       "errors": test_errors();
       "random": test_random();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -1,0 +1,189 @@
+Verification
+============
+
+Two self-checking benches, one for each level, compare every beat at the
+ports with the reference model ``model/llr_model_pkg.sv``. The model computes
+each step of :doc:`specification` in the same integers and applies the
+write-side rules of :doc:`interface` to the stimulus, so a bench predicts every
+LLR bit, every header and ``tuser`` field and every beat count. A run fails on
+a missing or extra beat, checks at its end that every expected window and
+every stored beat has been used exactly once, and stops on a watchdog.
+
+You run both benches with ``make bench``, which builds them with Verilator and
+the simulation models in ``tb/models/`` and runs every entry of the
+``bench`` lists in ``designs/llr_carrier.json`` and ``designs/llr_top.json``.
+Sign-off runs the same lists with its own macro models (``signoff run
+signoff/NAME.toml --only design,bench``).
+
+Partition bench
+---------------
+
+``tb/llr_carrier_tb.sv`` drives ``sym_`` and ``cfg_`` beats through 0 to 3
+register stages each way and sends only while its own delayed copy of
+``sym_ready`` is high, as the top does. It answers ``llr_request`` with a
+grant, at once or after a delay.
+
+=========================  ================================================  ==============
+Run                        What it checks                                    Findings
+=========================  ================================================  ==============
+workload                   K = 15 at 20 dB at full rate, then full windows   figures
+                           closing into an idle partition
+dr01                       noiseless A = 1000, 20 dB, pure noise, all-zero   DR-01
+                           window, full scale at the clip
+credit, 0 and 3 stages     K = 1, 2 and 3 back to back and with gaps         DR-03, case 3
+grant_delay                grants held 200 to 700 cycles                     DR-05
+errors                     early data, K = 0, leads, breaches, a lost        DR-06, case 4
+                           symbol, codes at and above K, short TTIs
+codes                      K = 15 with every index, K = 5 with index 11      DR-07
+reset, 0 and 3 stages      16-cycle resets from a random start, mid-pass     reset rules
+                           and while waiting for a grant, a send in the
+                           first cycle after reset
+random, three seeds        all of the above mixed                            all
+=========================  ================================================  ==============
+
+The workload run prints ``FIGURE window_cycles`` (the largest of six full
+15-code windows that close into an idle read side) and ``FIGURE lanes`` (from
+the number of beats per window).
+
+Top bench
+---------
+
+``tb/llr_top_tb.sv`` drives four carriers and a HARQ controller model that
+answers each retransmission header with its stored beats at a random pace,
+and sends no stored beat that no header asked for. Since the order between
+carriers is free, it checks each carrier's stream on its own.
+
+=========================  ================================================  ==============
+Run                        What it checks                                    Findings
+=========================  ================================================  ==============
+workload                   four carriers with retransmissions, sustained     figures, power
+dr02                       retransmission flag toggling every TTI, codes     DR-02
+                           15, 0, 15, packet and first symbol back to back,
+                           1,000-cycle stalls of ``harq_out_tready``
+stall                      600-cycle stalls with gaps per carrier            DR-05, case 5
+reset, two seeds           resets with ``harq_out`` stalled and a carrier    DR-08
+                           stalled, random start, a beat offered in the
+                           first cycle, readies within 8 cycles
+race                       carriers 0 and 1 retransmit with K = 15 and 1     case 1
+tags                       stored beats with wrong tags and with the error   case 4
+                           bit
+errors                     the write-side error set on every carrier         DR-06, DR-07
+test_mode                  one-cycle resets in mid-traffic with              reset bypass
+                           ``test_mode`` high
+random, two seeds          all of the above mixed                            all
+=========================  ================================================  ==============
+
+The workload run prints ``FIGURE combine_latency``, the largest latency from
+a stored beat taken on ``harq_in`` to its combined beat on ``harq_out``.
+
+Mutants
+-------
+
+Sign-off draws mutants of the RTL and runs both benches against each of them
+(``signoff run signoff/llr_carrier.toml --only mutants``, and the same for
+``signoff/llr_top.toml``). Every mutant that survives gets a better test, and
+the design is never changed to remove one. A survivor stays listed below only
+when no input sequence makes it visible at the ports.
+
+These runs catch the survivors of the first mutant runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Level
+     - Mutant
+     - Run and check
+   * - top
+     - ``llr_write_side.sv:99``, code 14 of carrier 1 taken as in the next
+       window only when ``ahead`` is 0
+     - ``test=errors``. A lead TTI at K = 15 ends the error traffic of every
+       carrier, with the codes leading from the last one down, so code 14
+       sends its next symbol in the cycle in which a window closes. The mutant
+       drops it, and the header of the next window carries an error flag that
+       the model does not expect. ``test=test_mode`` also catches it, through
+       a lead TTI at K = 15 among its random orders.
+   * - top
+     - ``llr_reset_pipe.sv:24``, a reset stage of carrier 3 not bypassed in
+       test mode
+     - ``test=test_mode``. One-cycle resets in mid-traffic with
+       ``test_mode`` high. The late partition passes one more request or LLR
+       beat to a top that has already left reset, so the banks stop swapping
+       (watchdog) or a window comes out misaligned.
+   * - carrier
+     - ``llr_write_side.sv:102``, code 9 not held at the end of its TTI
+     - ``test=errors``. The last TTI at K = 15 is followed by one large
+       symbol on every code. The mutant writes it into the moment sums of the
+       next window's half, so window 0 of the next TTI differs from the model.
+
+With ``test_mode`` high the bench drives ``rst_n`` in step with ``clk``. It
+expects every ready and valid output low from the first rising edge of reset,
+and a reset that spans one rising edge to clear the top and every partition.
+
+These survivors change nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Level
+     - Mutant
+     - Why no port shows it
+   * - carrier
+     - ``llr_write_side.sv:99``, code 1 also taken as in the next window when
+       ``ahead`` is 0
+     - ``in_window_next`` is read only in the closing cycle, and a window
+       closes only when every active code has ``ahead`` of 1 or more. A code
+       with ``ahead`` of 0 is then inactive, and its symbol is dropped either
+       way.
+   * - carrier
+     - ``llr_read_seq.sv:304``, refined amplitude and scale loaded in every
+       cycle without a refine start
+     - The solver writes ``a_ref``, ``gain`` and ``shift`` only in steps 11
+       and 28 of the refine solve (and during reset), before ``refine_done``,
+       and only the LLRs of pass 2 depend on the loaded copies. Both copies
+       agree from ``refine_done`` until the next refine solve, which starts
+       after pass 2 has ended.
+   * - carrier
+     - ``llr_clk_gate.sv:13``, decision stage 3 of lane 0 not opened during
+       reset
+     - The registers behind this gate have no reset. They are loaded in every
+       cycle in which stage 2 holds a valid decision, before stage 4 reads
+       them.
+   * - top
+     - ``llr_write_side.sv:240``, count of code 10 in carrier 1 without reset
+     - A code's count is read only for a symbol whose code is below K. K is 0
+       from reset until the first TTI start, which clears the count in the
+       same cycle.
+   * - top
+     - ``llr_read_seq.sv:354``, read address of carrier 0 loaded only between
+       reads
+     - With one lane a read is issued every second cycle and ``word`` moves
+       only on an issue, so the address loaded between two reads is the one
+       that the design loads. The addresses differ only while the half is idle
+       or written.
+
+The read address mutant would show with two lanes, where a pass issues a read
+in every cycle. Only a partition bench at ``LANES = 2`` could catch it, and
+the benches may not override parameters.
+
+Other checks
+------------
+
+============================  =================================================
+Target                        What it does
+============================  =================================================
+``make model``                the Murphi models of :doc:`protocol`
+``make check-fourstate``      Icarus runs of both levels from an unknown start;
+                              no control output is unknown after reset (DR-08)
+``make check-scan``           a pattern through every chain of the stitched
+                              netlist, and every clock gate open in shift
+``make check-targets-*``      the placed database and the flow settings against
+                              the floorplan and scan targets
+``make check-vt``             the SLVT share of each level
+``make carrier-utilization``  starting utilization by the one definition (DR-09)
+``make check-channels``       plain channels of the top at most 12 um (DR-04)
+``make check-pin-tracks``     partition pins on the top's tracks (DR-10)
+``make checks-selftest``      each own check on its seeded bad input, which it
+                              must fail
+============================  =================================================

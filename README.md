@@ -8,12 +8,32 @@ refinement, and compute six max-log LLRs per symbol. The top `llr_top` parses
 the in-band configuration, packs the LLRs into a two-bank window buffer and
 combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 
-The specification is in `doc/` (reStructuredText, start at
-`doc/index.rst`).
+![placed partition](runs/trial/llr_carrier_placed.png)
+
+The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-Work in progress: the design is not signed off.
+The design is not signed off. Both levels have been synthesized at full size
+and taken through global and detailed placement at 889 ps. No clock tree,
+routing or GDS exists yet, so the layout, timing and deck checks of `signoff`
+have not run. The RTL is not frozen.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, setup at SS with 5% OCV | 889 ps | partition WNS -0.05 ps after placement, ideal clock | run `trial`, commit of this README |
+| Clock, top | 889 ps | see `runs/trial.rst` | run `trial` |
+| Hold at FF | met | not measured (no clock tree) | |
+| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,473 synthesized at LANES = 1 | run `trial` |
+| Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, `make bench` |
+| HARQ combine latency | at most 5 cycles | 3 | top bench, `make bench` |
+| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make check-targets-carrier`, run `trial` |
+| SLVT share | at most 35% per level | partition 6.0% after placement | run `trial` |
+| Plain top channels | at most 12 um | see `runs/trial.rst` | |
+| IR drop | 1% partition, 2% top | not measured | |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops, pattern flushed through each | `make check-scan`, run `trial` |
+
+The open items, each with its reason, are in `signoff/pending`.
 
 ## Tools
 
@@ -26,4 +46,17 @@ Verilog and KLayout. `make model` also needs Debian's `rumur`.
 
     make ci
 
-CI runs it through `.ci/run` on every landing.
+CI runs it through `.ci/run` on every landing. It lints both levels, runs
+both benches, runs `signoff` on the function checks with mutants, takes the
+partition through placement, and runs `signoff --early` on both levels and the
+project's target checks.
+
+## Building
+
+| Command | What it builds |
+|---|---|
+| `make bench` | both benches |
+| `make carrier-place` | the partition through detailed placement |
+| `make top-place` | the top through detailed placement, after the partition's abstract |
+| `make checks` | the project's own checks (four-state, scan, targets, Vt) |
+| `make model` | the protocol models |
