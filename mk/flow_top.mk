@@ -32,7 +32,8 @@ top_section = awk -v want='$(1)' 'BEGIN { section = "head" } \
 	/^\# (Partition views|Synthesis|Macros and their views|Constraints|Floorplan|Placement|Timing repair)$$/ { section = substr($$0, 3) } \
 	section ~ ("^(" want ")$$") { print }' $(TOP_CONFIG)
 TOP_ABSTRACT_INPUTS = cat $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).sdc \
-	$(TOP_ROOT)/flow/common.mk; echo "$(TOP_CARRIER_STAGE) $(FLOW_HOME)"
+	$(TOP_ROOT)/flow/common.mk $(TOP_FLOW)/abstract_sdc.tcl $(sort $(wildcard $(TOP_ROOT)/constraints/llr_carrier/*)); \
+	echo "$(TOP_CARRIER_STAGE) $(FLOW_HOME)"
 TOP_SYNTH_INPUTS = $(call top_section,head|Synthesis); \
 	cat $(TOP_ROOT)/flow/common.mk $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common/*.sv \
 	$(TOP_ROOT)/rtl/carrier/*.sv)) $(TOP_ROOT)/constraints/llr_top/flow.sdc $(TOP_FLOW)/synth_blackbox.tcl; \
@@ -41,7 +42,8 @@ TOP_FLOORPLAN_INPUTS = cat $(TOP_STAMPS)/synth $(TOP_STAMPS)/abstract; \
 	$(call top_section,Macros and their views|Constraints|Floorplan|Timing repair); \
 	cat $(addprefix $(TOP_FLOW)/,geometry.tcl die.tcl pins.tcl scan_swap.tcl macros.tcl keepout.tcl regions.tcl fences.tcl pdn.tcl pdn_open.tcl layer_rc.tcl)
 TOP_PLACE_INPUTS = cat $(TOP_STAMPS)/floorplan; $(call top_section,Placement); \
-	cat $(addprefix $(TOP_FLOW)/,global_place_before.tcl global_place_after.tcl scan_stitch.tcl adopt.tcl)
+	cat $(addprefix $(TOP_FLOW)/,global_place_before.tcl global_place_after.tcl scan_stitch.tcl adopt.tcl \
+	place_repair.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc
 
 # Run one stage if its inputs changed
 # Arguments: stage, command that prints its inputs, command that builds it, result file.
@@ -75,13 +77,15 @@ top-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_top
 
 # Write the partition's views, one corner a session
-# write_timing_model counts the clock port's driver into every arc, so the
-# partition's SDC is copied without its set_driving_cell lines. With several
-# corners loaded, every view would get the slow clock-to-output.
+# The partition's SDC is first rewritten in function mode, then copied without
+# its set_driving_cell lines, because write_timing_model counts the clock
+# port's driver into every arc. With several corners loaded, every view would
+# get the slow clock-to-output.
 TOP_ABSTRACT_BUILD = mkdir -p $(TOP_CARRIER_VIEWS) && \
-	cp $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_CARRIER_VIEWS)/ && \
-	grep -v '^set_driving_cell' $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).sdc \
-		> $(TOP_CARRIER_VIEWS)/$(TOP_CARRIER_STAGE).sdc && \
+	cp $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).sdc \
+		$(TOP_CARRIER_VIEWS)/ && \
+	$(TOP_ABSTRACT) run RUN_SCRIPT=$(TOP_FLOW)/abstract_sdc.tcl RUN_LOG_NAME_STEM=abstract_sdc && \
+	sed -i '/^set_driving_cell/d' $(TOP_CARRIER_VIEWS)/$(TOP_CARRIER_STAGE).sdc && \
 	$(TOP_ABSTRACT) do-generate_abstract CORNERS=slow && \
 	$(TOP_ABSTRACT) do-generate_abstract CORNERS=fast && \
 	$(TOP_ABSTRACT) do-generate_abstract CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'

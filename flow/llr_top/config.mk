@@ -49,6 +49,7 @@ export FAST_LIB_FILES += $(CARRIER_FAST_LIB)
 # Constraints
 # The flow's SDC leaves scan_en and test_mode free, so shift paths get hold repair.
 export SDC_FILE = $(TOP_ROOT)/constraints/llr_top/flow.sdc
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/llr_top/func.sdc
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # Floorplan
@@ -82,6 +83,11 @@ export TOP_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_before.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_after.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/adopt.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# The detailed placement optimizer moved 95 cells out of their fences, and
+# check_placement then failed (DPL-0008), so it stays off.
+export ENABLE_DPO = 0
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10

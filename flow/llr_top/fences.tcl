@@ -52,7 +52,9 @@ proc llr_matches {path patterns} {
 
 proc llr_movable_cell {inst} {
   set master [$inst getMaster]
-  expr {![$master isBlock] && [$master getType] eq "CORE" && ![$inst isFixed]}
+  set type [$master getType]
+  expr {![$master isBlock] && [string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER}
+        && ![$inst isFixed]}
 }
 
 # Create one exclusive region and group for each fence and fill it by name
@@ -85,12 +87,16 @@ proc llr_fence_create {} {
 
 # Give each ungrouped cell the group that most of its neighbours share
 # Nets with more than 32 loads (reset, scan enable, clock) say nothing about place.
-proc llr_fence_adopt_by_net {} {
+# With a list of instances, only those are considered.
+proc llr_fence_adopt_by_net {{candidates {}}} {
   set block [ord::get_db_block]
+  if {![llength $candidates]} {
+    set candidates [$block getInsts]
+  }
   set adopted 0
   for {set pass 0} {$pass < 6} {incr pass} {
     set changed 0
-    foreach inst [$block getInsts] {
+    foreach inst $candidates {
       if {![llr_movable_cell $inst] || [$inst getGroup] ne "NULL" || [llr_matches [llr_path $inst] $::fence_free]} {
         continue
       }
@@ -124,10 +130,23 @@ proc llr_fence_adopt_by_net {} {
 
 # Give each ungrouped placed cell the group of the fence it sits in
 # Repair and tree buffers join no group, and the legalizer would push them out of
-# the fences, far from the nets they drive.
+# the fences, far from the nets they drive. A buffer that repair put over a macro
+# or the keep-out, where no row is, takes the group of its neighbours instead.
 proc llr_fence_adopt_by_place {} {
   set block [ord::get_db_block]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set adopted 0
+  set stranded {}
   foreach inst [$block getInsts] {
     if {![llr_movable_cell $inst] || [$inst getGroup] ne "NULL" || ![$inst isPlaced]
         || [llr_matches [llr_path $inst] $::fence_free]} {
@@ -149,8 +168,45 @@ proc llr_fence_adopt_by_place {} {
         break
       }
     }
+    if {[$inst getGroup] eq "NULL"} {
+      foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          lappend stranded $inst
+          break
+        }
+      }
+    }
   }
   utl::info FLW 903 "Fences take $adopted placed cells by location."
+  if {[llength $stranded]} {
+    utl::info FLW 904 "[llength $stranded] ungrouped cells stand over a macro or the keep-out."
+    llr_fence_adopt_by_net $stranded
+  }
+
+  # Give the rest, ties on a macro pin for instance, the nearest fence
+  set nearest 0
+  foreach inst $stranded {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+          set best [list [expr {$dx + $dy}] $region]
+        }
+      }
+    }
+    [lindex [[lindex $best 1] getGroups] 0] addInst $inst
+    incr nearest
+  }
+  if {$nearest} {
+    utl::info FLW 905 "Fences take $nearest stranded cells by distance."
+  }
 }
 
 # Print each fence's area, cells and fill

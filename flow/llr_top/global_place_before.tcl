@@ -1,4 +1,4 @@
-# Keep-out before global placement
+# Keep-out and ports before global placement
 
 source $::env(TOP_FLOW)/keepout.tcl
 
@@ -7,3 +7,8 @@ source $::env(TOP_FLOW)/keepout.tcl
 # so stops with GPL-0301 at the packer's fence. The keep-out has no rows, so no
 # cell lands there meanwhile, and global_place_after.tcl puts the blockage back.
 llr_keepout_lift
+
+# Buffer the ports after global placement instead of before it
+# Port buffers made now would join no fence, and the placer would leave a
+# thousand of them over the banks, between the east pins and the combiner.
+set ::env(DONT_BUFFER_PORTS) 1
