@@ -14,7 +14,8 @@ Every coordinate below is computed by ``flow/llr_top/geometry.tcl`` from the
 partition's LEF view and the bank's LEF view, so you never type an outline
 twice. When the partition outline changes, rerun the top floorplan and take
 the new figures from the log of ``make top-floorplan``. The figures here
-belong to the partition outline of 109.728 x 75.6 um.
+belong to the partition outline of 123.12 x 84.78 um (LANES = 1) and were
+read from the placed database of run ``trial``.
 
 Outlines
 --------
@@ -22,15 +23,15 @@ Outlines
 ========================  =====================  ==================  ===========
 Object                    Lower left (um)        Size (um)           Orientation
 ========================  =====================  ==================  ===========
-Die                       (0, 0)                 293.76 x 209.79
-Core                      (1.08, 1.08)           291.60 x 207.63
-``u_carrier0``            (2.160, 132.030)       109.728 x 75.6      R0
-``u_carrier1``            (2.160, 2.160)         109.728 x 75.6      MX
-``u_carrier2``            (122.256, 132.030)     109.728 x 75.6      R0
-``u_carrier3``            (122.256, 2.160)       109.728 x 75.6      MX
-``u_bank0`` (fakeram)     (259.416, 124.704)     33.25 x 84.0        R0
-``u_bank1`` (fakeram)     (259.416, 1.080)       33.25 x 84.0        MX
-Monitor keep-out          (154.656, 83.430)      43.2 x 43.2
+Die                       (0, 0)                 326.592 x 233.01
+Core                      (1.08, 1.08)           324.432 x 230.85
+``u_carrier0``            (2.160, 146.070)       123.12 x 84.78      R0
+``u_carrier1``            (2.160, 2.160)         123.12 x 84.78      MX
+``u_carrier2``            (135.648, 146.070)     123.12 x 84.78      R0
+``u_carrier3``            (135.648, 2.160)       123.12 x 84.78      MX
+``u_bank0`` (fakeram)     (292.248, 147.888)     33.25 x 84.0        R0
+``u_bank1`` (fakeram)     (292.248, 1.080)       33.25 x 84.0        MX
+Monitor keep-out          (171.936, 92.610)      48.06 x 48.06
 ========================  =====================  ==================  ===========
 
 The north partitions have their pins on their south edge. The south
@@ -42,7 +43,7 @@ gap between them, where the combiner and the east pins meet.
 Derivation of the sizes
 -----------------------
 
-The partition outline, 109.728 x 75.6 um, comes from the partition flow at 54%
+The partition outline, 123.12 x 84.78 um, comes from the partition flow at 54%
 starting utilization. The top adds these margins and channels:
 
 * Each partition stands 2.16 um from the die edge: 2 um rounded up to the
@@ -59,11 +60,11 @@ The die height is twice the partition height, the two edge margins and the
 spine, rounded up to a row. The die width is 1.4 times the height, rounded up
 to the 0.432 um grid. Because the keep-out side depends on the die area and
 the die height on the spine, the script iterates until the side stops
-changing. It settles on a side of 43.2 um, which is 3.03% of a die of
-293.76 x 209.79 um.
+changing. It settles on a side of 48.06 um, which is 3.04% of a die of
+326.592 x 233.01 um.
 
 The east column, between the middle partitions and the banks, takes what is
-left of the width: 27.432 um. It holds about 2,300 um2 of cells, the bank
+left of the width: 33.48 um. It holds about 2,300 um2 of cells, the bank
 control, the read prefetch and queue and the combiner, so the width is
 sufficient. If the partition grows, the die grows with it at the same aspect
 ratio, and so does the east column.
@@ -86,8 +87,8 @@ Monitor keep-out
 
 The process and thermal monitor of the power-management team needs a square of
 3% of the die, halo included. Its centre is at 0.6 of the die width from the
-west edge (176.256 um) and at mid-height, rounded to the row grid
-(105.030 um against 104.895 um). You will find these objects over it:
+west edge (195.966 um against 195.955 um) and at mid-height
+(116.640 um against 116.505 um), rounded to the site and row grids. You will find these objects over it:
 
 =====================  =====================================================
 Layer or object        Over the keep-out
@@ -99,13 +100,13 @@ M8, M9                 the top's supply grid, continuous
 =====================  =====================================================
 
 For chip integration, the top's LEF leaves M1 to M5 open over the square from
-(154.656, 83.430) to (197.856, 126.630) um.
+(171.936, 92.610) to (219.996, 140.670) um.
 
 Spine and fences
 ----------------
 
-The spine runs from the top of the south partitions (77.76 um) to the bottom
-of the north partitions (132.03 um), 54.27 um. It is not a channel: it is cut
+The spine runs from the top of the south partitions (86.94 um) to the bottom
+of the north partitions (146.07 um), 59.13 um. It is not a channel: it is cut
 into fenced regions, each with named logic, and so is the east column. Each
 fence is an exclusive region (odb ``dbRegion`` with a ``dbGroup``), and its
 cells are found by their hierarchical names, which synthesis keeps with
@@ -114,18 +115,18 @@ cells are found by their hierarchical names, which synthesis keeps with
 ==============  ===============================================  =================================================
 Fence           Boxes (um)                                       Logic
 ==============  ===============================================  =================================================
-spine_west      (4.32, 77.76) to (117.072, 132.03)               the four parsers with their skid buffers and
+spine_west      (4.32, 86.94) to (130.464, 146.07)               the four parsers with their skid buffers and
                                                                  symbol credit, the grant stages and reset
                                                                  stages of carriers 0 and 1
-spine_symbol    (117.072, 77.76) to (154.656, 132.03)            the symbol stages and reset stages of carriers 2
+spine_symbol    (130.464, 86.94) to (171.936, 146.07)            the symbol stages and reset stages of carriers 2
                                                                  and 3, the LLR stages of carriers 0 and 1, the
                                                                  reset synchronizer and the top's reset stage
-spine_packer    (197.856, 77.76) to (250.776, 132.03)            the packer with its staging words, the LLR
+spine_packer    (219.996, 86.94) to (283.608, 146.07)            the packer with its staging words, the LLR
                                                                  stages of carriers 2 and 3
-east_column     (231.984, 1.08) to (259.416, 77.76),             the bank control, the read prefetch and queue,
-                (250.776, 77.76) to (259.416, 132.03),           the combiner, the grant path of carriers 2 and 3
-                (231.984, 132.03) to (259.416, 208.71),
-                (259.416, 85.08) to (289.44, 124.704)
+east_column     (258.768, 1.08) to (292.248, 86.94),             the bank control, the read prefetch and queue,
+                (283.608, 86.94) to (292.248, 146.07),           the combiner, the grant path of carriers 2 and 3
+                (258.768, 146.07) to (292.248, 231.93),
+                (292.248, 85.08) to (322.272, 147.888)
 ==============  ===============================================  =================================================
 
 The packer holds about 1,100 um2 of cells, which would fill 60% of the

@@ -15,21 +15,24 @@ The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 ## Status
 
 The design is not signed off. Both levels have been synthesized at full size
-and taken through global and detailed placement at 889 ps. No clock tree,
+and taken through global and detailed placement at 889 ps. The figures below
+come from run `trial` (`runs/trial.rst`) on the commit that carries this
+README, and from `make bench` on the same commit. No clock tree,
 routing or GDS exists yet, so the layout, timing and deck checks of `signoff`
 have not run. The RTL is not frozen.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 889 ps | partition WNS -0.05 ps after placement, ideal clock | run `trial`, commit of this README |
-| Clock, top | 889 ps | see `runs/trial.rst` | run `trial` |
-| Hold at FF | met | not measured (no clock tree) | |
+| Clock, partition, setup at SS with 5% OCV | 889 ps | WNS -0.05 ps after placement, ideal clock | run `trial` |
+| Clock, top, setup at SS | 889 ps | WNS -0.3 ps after placement, ideal clock | run `trial` |
+| Hold at FF | met | +11.2 ps at the top and -11.1 ps at the partition with ideal clocks; not measured after a clock tree | run `trial` |
 | Partition cells | 52,000 locked (plan corrected to 32,000) | 32,473 synthesized at LANES = 1 | run `trial` |
+| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um, 48.06 um square (3.04%) | run `trial` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, `make bench` |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, `make bench` |
 | Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make check-targets-carrier`, run `trial` |
-| SLVT share | at most 35% per level | partition 6.0% after placement | run `trial` |
-| Plain top channels | at most 12 um | see `runs/trial.rst` | |
+| SLVT share | at most 35% per level | partition 6.0%, top 18.9% after placement | `make check-vt`, run `trial` |
+| Plain top channels | at most 12 um | widest 10.26 um | `make check-channels`, run `trial` |
 | IR drop | 1% partition, 2% top | not measured | |
 | Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops, pattern flushed through each | `make check-scan`, run `trial` |
 
