@@ -138,9 +138,10 @@ by case analysis.
 
 ``make check-channels`` passed on the placed top (11 gaps, no plain area wider
 than 12 um) and ``make check-pin-tracks`` found every pin of the four
-partition copies on the top's tracks. The early sign-off of the top on its
-synthesized netlist passed lock, sdc, constrained and exceptions after the
-scan, test, reset and clock ports got their function-mode entries.
+partition copies on the top's tracks. The early sign-off of the top passed lock, sdc, constrained and exceptions,
+first on its synthesized netlist and then on the placed database (with the
+tap rule as well), after the scan, test, reset and clock ports got their
+function-mode entries.
 
 Not run
 -------
