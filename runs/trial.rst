@@ -143,6 +143,14 @@ first on its synthesized netlist and then on the placed database (with the
 tap rule as well), after the scan, test, reset and clock ports got their
 function-mode entries.
 
+The picture shows the top's own cells (red) in the spine and the east
+column, the keep-out as the empty square in the spine, and the two banks
+(olive) at the east edge. The picture script drew the four partitions as
+empty areas above and below the spine, because KLayout did not take their
+abstract view.
+
+.. image:: trial/llr_top_placed.png
+
 Not run
 -------
 

@@ -50,7 +50,8 @@ Verilog and KLayout. `make model` also needs Debian's `rumur`.
     make ci
 
 CI runs it through `.ci/run` on every landing. It lints both levels, runs
-both benches, runs `signoff` on the function checks with mutants, takes the
+both benches, runs `signoff` on the function checks with coverage and
+mutants, takes the
 partition through placement, and runs `signoff --early` on both levels and the
 project's target checks.
 
