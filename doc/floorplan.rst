@@ -12,10 +12,9 @@ west.
 
 Every coordinate below is computed by ``flow/llr_top/geometry.tcl`` from the
 partition's LEF view and the bank's LEF view, so you never type an outline
-twice. When the partition outline changes, rerun the top floorplan and take
-the new figures from the log of ``make top-floorplan``. The figures here
-belong to the partition outline of 123.12 x 84.78 um (LANES = 1) and were
-read from the placed database of run ``trial``.
+twice. When the partition outline changes, the top floorplan follows on its
+next run, and the log of ``make top-floorplan`` prints the new die. The
+figures here belong to a partition outline of 123.12 x 84.78 um.
 
 Outlines
 --------
@@ -43,8 +42,8 @@ gap between them, where the combiner and the east pins meet.
 Derivation of the sizes
 -----------------------
 
-The partition outline, 123.12 x 84.78 um, comes from the partition flow at 54%
-starting utilization. The top adds these margins and channels:
+The partition outline comes from the partition flow at 54% starting
+utilization. The top adds these margins and channels:
 
 * Each partition stands 2.16 um from the die edge: 2 um rounded up to the
   origin grid (five steps of 0.432 um in x, eight rows of 0.27 um in y).
@@ -61,13 +60,14 @@ spine, rounded up to a row. The die width is 1.4 times the height, rounded up
 to the 0.432 um grid. Because the keep-out side depends on the die area and
 the die height on the spine, the script iterates until the side stops
 changing. It settles on a side of 48.06 um, which is 3.04% of a die of
-326.592 x 233.01 um.
+326.592 x 233.01 um, and on a spine of 59.13 um.
 
-The east column, between the middle partitions and the banks, takes what is
-left of the width: 33.48 um. It holds about 2,300 um2 of cells, the bank
-control, the read prefetch and queue and the combiner, so the width is
-sufficient. If the partition grows, the die grows with it at the same aspect
-ratio, and so does the east column.
+The banks stand flush with the core's east, north and south edges, which
+leaves 62.8 um between them. The east column, between the middle partitions
+and the banks, takes what is left of the width: 33.48 um. The bank control,
+the read prefetch and queue and the combiner take about 2,400 um2 of cells
+there after placement, 29% of the east fence. If the partition grows, the die grows
+with it at the same aspect ratio, and so does the east column.
 
 Grids
 -----
@@ -87,8 +87,8 @@ Monitor keep-out
 
 The process and thermal monitor of the power-management team needs a square of
 3% of the die, halo included. Its centre is at 0.6 of the die width from the
-west edge (195.966 um against 195.955 um) and at mid-height
-(116.640 um against 116.505 um), rounded to the site and row grids. You will find these objects over it:
+west edge and at mid-height, rounded to the site and row grids: (195.966,
+116.640) um against (195.955, 116.505). You will find these objects over it:
 
 =====================  =====================================================
 Layer or object        Over the keep-out
@@ -99,56 +99,71 @@ M6, M7                 top signals may cross; no top supply straps on M6
 M8, M9                 the top's supply grid, continuous
 =====================  =====================================================
 
-For chip integration, the top's LEF leaves M1 to M5 open over the square from
-(171.936, 92.610) to (219.996, 140.670) um.
+The rows one row beyond its north and south edges are cut as well, because
+their outer rail would lie half inside the square. For chip integration, the
+top's LEF leaves M1 to M5 open over the square from (171.936, 92.610) to
+(219.996, 140.670) um.
 
 Spine and fences
 ----------------
 
 The spine runs from the top of the south partitions (86.94 um) to the bottom
-of the north partitions (146.07 um), 59.13 um. It is not a channel: it is cut
-into fenced regions, each with named logic, and so is the east column. Each
-fence is an exclusive region (odb ``dbRegion`` with a ``dbGroup``), and its
-cells are found by their hierarchical names, which synthesis keeps with
+of the north partitions (146.07 um). It is not a channel: it is cut into
+fenced regions, each with named logic, and so is the east column. Each fence
+is an exclusive region (odb ``dbRegion`` with a ``dbGroup``), and its cells are
+found by their hierarchical names, which synthesis keeps with
 ``SYNTH_HIERARCHICAL = 1`` and ``SYNTH_MINIMUM_KEEP_SIZE = 0``.
 
-==============  ===============================================  =================================================
-Fence           Boxes (um)                                       Logic
-==============  ===============================================  =================================================
-spine_west      (4.32, 86.94) to (130.464, 146.07)               the four parsers with their skid buffers and
-                                                                 symbol credit, the grant stages and reset
-                                                                 stages of carriers 0 and 1
-spine_symbol    (130.464, 86.94) to (171.936, 146.07)            the symbol stages and reset stages of carriers 2
-                                                                 and 3, the LLR stages of carriers 0 and 1, the
-                                                                 reset synchronizer and the top's reset stage
-spine_packer    (219.996, 86.94) to (283.608, 146.07)            the packer with its staging words, the LLR
-                                                                 stages of carriers 2 and 3
-east_column     (258.768, 1.08) to (292.248, 86.94),             the bank control, the read prefetch and queue,
-                (283.608, 86.94) to (292.248, 146.07),           the combiner, the grant path of carriers 2 and 3
-                (258.768, 146.07) to (292.248, 231.93),
-                (292.248, 85.08) to (322.272, 147.888)
-==============  ===============================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
 
-The packer holds about 1,100 um2 of cells, which would fill 60% of the
-34 um between the keep-out and the middle column, so its fence continues east
+   * - Fence
+     - Boxes (um)
+     - Logic
+   * - spine_west
+     - (1.08, 86.94) to (130.464, 146.07)
+     - the four parsers with their skid buffers and symbol credit, the grant
+       stages and reset stages of carriers 0 and 1
+   * - spine_symbol
+     - (130.464, 86.94) to (171.936, 146.07)
+     - the symbol stages and reset stages of carriers 2 and 3, the LLR stages
+       of carriers 0 and 1, the top's reset stage
+   * - spine_packer
+     - (219.996, 86.94) to (283.608, 146.07)
+     - the packer with its staging words, the LLR stages of carriers 2 and 3
+   * - east_column
+     - (258.768, 1.08) to (292.248, 86.94); (283.608, 86.94) to
+       (292.248, 146.07); (258.768, 146.07) to (292.248, 231.93);
+       (292.248, 85.08) to (325.512, 147.888)
+     - the bank control, the read prefetch and queue, the combiner, the grant
+       path of carriers 2 and 3
+
+The packer holds about 1,300 um2 of cells, which would fill 57% of the
+38.8 um between the keep-out and the middle column, so its fence continues east
 in the spine band. A strip of 8.64 um along the banks' pin edge stays with the
 east column, so that the read side reaches every read pin and the gap between
-the banks. Cells that no name places (ties, top-level glue) join the fence of
-most of their neighbours before placement. Buffers that repair adds join the
-fence they stand in before each legalization (``flow/llr_top/adopt.tcl``),
-because the legalizer would otherwise push them out of the fences.
+the banks. The reset synchronizer ``u_reset_sync`` belongs to no fence: it
+sits next to the ``rst_n`` pin in the column channel, so that the
+asynchronous wire stays short.
+
+Cells that no name places (ties, top-level glue, port buffers) join the fence
+of most of their neighbours. Buffers that repair adds join the fence they
+stand in before each legalization (``flow/llr_top/adopt.tcl``), and those that
+repair leaves over a macro join the fence of their neighbours or, failing
+that, the nearest one; otherwise the legalizer would push them out of the
+fences, far from their nets.
 
 These areas are plain, that is, in no fence:
 
 ========================================  ==========  ==========================
 Area                                      Width (um)  Use
 ========================================  ==========  ==========================
-Column channel, north and south of spine  10.368      clock trunk, south pins
-Keep-out channel above the keep-out       5.40        routing around the square
+Column channel, north and south of spine  10.368      clock trunk, south pins,
+                                                      reset synchronizer
 Keep-out channel below the keep-out       5.67        routing around the square
-West port strip in the spine band         3.24        west port buffers
-East port strip between the banks         3.24        east port buffers
-Partition margins at the die edge         2.16        none
+Keep-out channel above the keep-out       5.40        routing around the square
+Partition margins inside the core         1.08        none
 ========================================  ==========  ==========================
 
 Every plain area is at most 12 um wide, as the specification requires.
@@ -174,6 +189,7 @@ South       M5       clock, reset, scan enable, test mode and the 20 chain
                      the M5 straps
 ==========  =======  ====================================================
 
+Each pin is 96 nm long, as wide as the layer's wires, and centred on a track.
 The east pins reach the combiner over the banks on M5 to M7, because the banks
 block only M1 to M4. The top routes on M1 to M7, and M8 and M9 carry only
 supplies.
@@ -196,21 +212,43 @@ M9             1.6, pairs at 21.6      the whole core; the top's supply pins
 =============  ======================  =======================================
 
 The banks' supply pins are M4 stripes across each macro, which the M5 straps
-cross. The V6 cuts between M6 and M7 are set 0.078 um apart and the V8 cuts
-between M8 and M9 0.114 um apart, because the tool's default arrays break
-the deck's V6 and V8 spacing. The platform gives M8 and M9 no resistance, so
-``flow/llr_top/layer_rc.tcl`` sets them to the resistance of a minimum-width
-wire in the platform's extraction rules (8.45e-3 and 8.89e-3 kohm per um).
-The top's share of the static drop is 2%.
+cross. An M6 blockage over the keep-out keeps the M6 straps off it while the
+grid is built, and ``pdn_open.tcl`` removes it afterwards, so that signals can
+still cross on M6. The V6 cuts between M6 and M7 are set 0.078 um apart and
+the V8 cuts between M8 and M9 0.114 um apart, because the tool's default
+arrays break the deck's V6 and V8 spacing. The platform gives M8 and M9 no
+resistance, so ``flow/llr_top/layer_rc.tcl`` sets them to the resistance of a
+minimum-width wire in the platform's extraction rules (8.45e-3 and 8.89e-3
+kohm per um). The top's share of the static drop is 2%.
 
 Clock
 -----
 
-The clock pin is at the middle of the south pins in the column channel. The
+The clock pin is in the middle of the south pins in the column channel. The
 channel stays free of fences, so the top tree can run north in it to the
 spine and from there to the four partition clock pins, the top's registers
 and the two banks. The tree is built in a later stage and is balanced against
 the partitions' insertion delay.
+
+Partition views
+---------------
+
+The top places the partitions from an abstract of the placed partition, which
+``make top-abstract`` writes with the flow's ``generate_abstract``, one corner
+a session, into ``build/llr_top/carrier``. The partition's SDC is first
+rewritten in function mode: a timing model keeps no case analysis, and with
+``test_mode`` free, ``rst_n`` would carry the partition's scan-mode bypass
+into every register as a 777 ps setup arc. The driving cells are then taken
+out, because ``write_timing_model`` would count the clock port's driver into
+every arc. Scan shift at 10 ns is timed in the partition's own sign-off.
+
+The flow times the top at the slow corner against a budget view,
+``llr_carrier_slow_budget.lib``, which ``flow/llr_top/budget_view.tcl`` writes
+from the slow view and the port budgets below. In it, the setup of every
+partition input is the part of the cycle that its budget leaves, and the
+clock-to-output of every output is the cycle less its budget, so the placer
+and the repair keep the top's side of each port within the budget. Hold at the
+fast corner and sign-off use the real views.
 
 Partition port budgets
 ----------------------
@@ -228,7 +266,7 @@ The 30 ps allow for a port register that lies up to 30 ps from the mean clock
 arrival, which is sign-off's window on ASAP7. The wire length L is the
 Manhattan distance from the farthest pin of the group to the far edge of the
 fence that holds the top register, on the side of the register's other end,
-with half the spine height (27.1 um) for the run across the spine. The test
+with half the spine height (29.6 um) for the run across the spine. The test
 ports run straight to the top's south pins through a port buffer, so their
 budgets also carry the top's own 360 ps for those ports.
 
@@ -237,7 +275,8 @@ clock-to-output into a BUFx4 is 84 ps with no wire, its setup is 28 ps, and
 the buffer is taken as 32 ps. The wire term is the added delay of an M5 wire
 of length L (the platform's setRC.tcl figures) between the BUFx4 and the next
 pin: 7.5 ps at 30 um, 18.6 at 60, 35.4 at 100, 60.4 at 150 and 91.4 at 200,
-interpolated between these points.
+interpolated between these points and extended past 200 um along the last
+segment.
 
 .. list-table::
    :header-rows: 1
@@ -253,65 +292,67 @@ interpolated between these points.
      - Budget (ps)
    * - ``sym_*``, ``cfg_*`` in
      - parser (spine_west) for 0 and 1, symbol stage (spine_symbol) for 2 and 3
-     - 59.5
-     - 59.5
-     - 66.9
-     - 66.9
-     - 21.5
+     - 66.4
+     - 66.4
+     - 73.8
+     - 73.8
+     - 24.4
      - 140
    * - ``cfg_grant`` in
      - grant stage (spine_west) for 0 and 1, bank control (east_column) for 2 and 3
-     - 140.0
-     - 140.0
-     - 134.8
-     - 134.8
-     - 55.4
-     - 170
+     - 155.9
+     - 155.9
+     - 150.7
+     - 150.7
+     - 64.1
+     - 180
    * - ``rst_n`` in
      - reset stage, in spine_west for 0 and 1 and in spine_symbol for 2 and 3
-     - 103.4
-     - 103.4
-     - 103.4
-     - 103.4
-     - 37.1
+     - 114.8
+     - 114.8
+     - 114.8
+     - 114.8
+     - 42.8
      - 160
    * - ``scan_in``, ``scan_en``, ``test_mode`` in
      - south pin and its port buffer
-     - 213.5
-     - 159.3
-     - 213.5
-     - 159.3
-     - 99.8
-     - 520
+     - 236.5
+     - 177.4
+     - 236.5
+     - 177.4
+     - 114.0
+     - 540
    * - ``sym_ready`` out
      - parser (spine_west) for 0 and 1, credit stage (spine_symbol) for 2 and 3
-     - 59.5
-     - 59.5
-     - 66.9
-     - 66.9
-     - 21.5
+     - 66.4
+     - 66.4
+     - 73.8
+     - 73.8
+     - 24.4
      - 120
    * - ``llr_*`` out
      - LLR stage, in spine_symbol for 0 and 1 and in spine_packer for 2 and 3
-     - 104.5
-     - 104.5
-     - 80.5
-     - 80.5
-     - 37.7
-     - 130
+     - 115.3
+     - 115.3
+     - 93.4
+     - 93.4
+     - 43.1
+     - 140
    * - ``scan_out`` out
      - port buffer and south pin
-     - 213.5
-     - 159.3
-     - 213.5
-     - 159.3
-     - 99.8
-     - 530
+     - 236.5
+     - 177.4
+     - 236.5
+     - 177.4
+     - 114.0
+     - 540
 
 The budgets are in ``constraints/llr_carrier/budgets.tcl`` as ``{min max}``
 pairs. The minimum is 0 for every port, so each partition meets hold with no
 help from the top wire. In scan shift every partition port gets 4 ns of the
-10 ns period, as the top's own ports do.
+10 ns period, as the top's own ports do. ``make top-report`` measures the
+top's side of every port group on the placed top and prints it beside its
+budget.
 
 Floorplan checks
 ----------------

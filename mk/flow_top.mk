@@ -7,8 +7,6 @@ TOP_CONFIG = $(TOP_ROOT)/flow/llr_top/config.mk
 TOP_FLOW = $(TOP_ROOT)/flow/llr_top
 TOP_WORK = $(TOP_ROOT)/build/llr_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/llr_top/base
-TOP_REPORTS = $(TOP_WORK)/reports/asap7/llr_top/base
-TOP_LOGS = $(TOP_WORK)/logs/asap7/llr_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -32,7 +30,8 @@ top_section = awk -v want='$(1)' 'BEGIN { section = "head" } \
 	/^\# (Partition views|Synthesis|Macros and their views|Constraints|Floorplan|Placement|Timing repair)$$/ { section = substr($$0, 3) } \
 	section ~ ("^(" want ")$$") { print }' $(TOP_CONFIG)
 TOP_ABSTRACT_INPUTS = cat $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).sdc \
-	$(TOP_ROOT)/flow/common.mk $(TOP_FLOW)/abstract_sdc.tcl $(sort $(wildcard $(TOP_ROOT)/constraints/llr_carrier/*)); \
+	$(TOP_ROOT)/flow/common.mk $(TOP_FLOW)/abstract_sdc.tcl $(TOP_FLOW)/budget_view.tcl \
+	$(sort $(wildcard $(TOP_ROOT)/constraints/llr_carrier/*)); \
 	echo "$(TOP_CARRIER_STAGE) $(FLOW_HOME)"
 TOP_SYNTH_INPUTS = $(call top_section,head|Synthesis); \
 	cat $(TOP_ROOT)/flow/common.mk $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common/*.sv \
@@ -60,7 +59,7 @@ top_run = @mkdir -p $(TOP_STAMPS); \
 # Stages
 .PHONY: top-abstract top-synth top-floorplan top-place
 top-abstract:
-	$(call top_run,abstract,$(TOP_ABSTRACT_INPUTS),$(TOP_ABSTRACT_BUILD),$(TOP_CARRIER_VIEWS)/llr_carrier.lef)
+	$(call top_run,abstract,$(TOP_ABSTRACT_INPUTS),$(TOP_ABSTRACT_BUILD),$(TOP_CARRIER_VIEWS)/llr_carrier_slow_budget.lib)
 
 top-synth:
 	$(call top_run,synth,$(TOP_SYNTH_INPUTS),$(TOP_ORFS) do-yosys-canonicalize do-yosys,$(TOP_RESULTS)/1_2_yosys.v)
@@ -74,7 +73,10 @@ top-place: top-floorplan
 # Slack, cell count and fence fill of the placed top
 .PHONY: top-report
 top-report: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_top
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_top \
+		REPORT_VIEWS="budget views"
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_top_real \
+		REPORT_VIEWS="real views" CARRIER_BUDGET_LIB=$(TOP_CARRIER_VIEWS)/llr_carrier_slow.lib
 
 # Write the partition's views, one corner a session
 # The partition's SDC is first rewritten in function mode, then copied without
@@ -88,7 +90,14 @@ TOP_ABSTRACT_BUILD = mkdir -p $(TOP_CARRIER_VIEWS) && \
 	sed -i '/^set_driving_cell/d' $(TOP_CARRIER_VIEWS)/$(TOP_CARRIER_STAGE).sdc && \
 	$(TOP_ABSTRACT) do-generate_abstract CORNERS=slow && \
 	$(TOP_ABSTRACT) do-generate_abstract CORNERS=fast && \
-	$(TOP_ABSTRACT) do-generate_abstract CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	$(TOP_ABSTRACT) do-generate_abstract CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' && \
+	tclsh $(TOP_FLOW)/budget_view.tcl $(TOP_ROOT)/constraints/llr_carrier/budgets.tcl \
+		$(TOP_PERIOD_PS) $(TOP_SETUP_UNCERTAINTY_PS) \
+		$(TOP_CARRIER_VIEWS)/llr_carrier_slow.lib $(TOP_CARRIER_VIEWS)/llr_carrier_slow_budget.lib
+
+# Function clock and setup uncertainty, as in constraints/llr_top/flow.sdc
+TOP_PERIOD_PS = 889
+TOP_SETUP_UNCERTAINTY_PS = 27
 
 # Floorplan checks on the placed top
 # TOP_CHECK_DB names another database, for instance the floorplan's.
@@ -107,6 +116,7 @@ check-pin-tracks:
 # when the check fails on it with the expected message.
 .PHONY: check-channels-case check-pin-tracks-case
 check-channels-case:
+	@mkdir -p $(TOP_WORK)
 	@echo "check_channels: running on tests/cases/check_channels, which must fail"
 	@! CHECK_LEF="$(TOP_ROOT)/tests/cases/check_channels/outlines.lef" \
 		CHECK_DEF=$(TOP_ROOT)/tests/cases/check_channels/wide_gap.def \
@@ -116,6 +126,7 @@ check-channels-case:
 	@echo "check_channels: failed on its bad case, as it must"
 
 check-pin-tracks-case:
+	@mkdir -p $(TOP_WORK)
 	@echo "check_pin_tracks: running on tests/cases/check_pin_tracks, which must fail"
 	@! CHECK_LEF="$(TOP_ROOT)/tests/cases/check_pin_tracks/partition.lef" \
 		CHECK_DEF=$(TOP_ROOT)/tests/cases/check_pin_tracks/off_track.def \
@@ -125,15 +136,11 @@ check-pin-tracks-case:
 	@echo "check_pin_tracks: failed on its bad case, as it must"
 
 # Picture of the placed top
-TOP_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-	fakeram7_256x256.lef) $(TOP_CARRIER_VIEWS)/llr_carrier.lef
-
 .PHONY: top-image
 top-image: top-place
-	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_DEF=$(TOP_WORK)/llr_top_place.def \
-		$(TOP_CHECK) $(TOP_FLOW)/image_def.tcl
-	klayout -zz -rd def_file=$(TOP_WORK)/llr_top_place.def -rd lefs="$(TOP_IMAGE_LEFS)" \
+	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_BOXES=$(TOP_WORK)/llr_top_place.boxes \
+		$(TOP_CHECK) $(TOP_FLOW)/image_boxes.tcl
+	klayout -zz -rd boxes=$(TOP_WORK)/llr_top_place.boxes -rd gds=$(TOP_WORK)/llr_top_place_boxes.gds \
 		-rd png=$(TOP_WORK)/llr_top_place.png -r $(TOP_FLOW)/image.py
 
 # Early sign-off on the placed top

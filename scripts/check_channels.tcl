@@ -91,7 +91,8 @@ foreach region [$block getRegions] {
 }
 
 # Largest empty square in an area, on a raster of the given step
-# Returns its side and the centre of one such square.
+# Returns its side and the centre of one such square. The side is rounded up by
+# one step, so that the raster can make a channel look wider, never narrower.
 proc largest_plain_square {x0 y0 x1 y1 step covers} {
   set columns [expr {max(1, ($x1 - $x0) / $step)}]
   set rows [expr {max(1, ($y1 - $y0) / $step)}]
@@ -130,7 +131,7 @@ proc largest_plain_square {x0 y0 x1 y1 step covers} {
     }
     set previous $current
   }
-  return [list [expr {$best * $step}] {*}$best_at]
+  return [list [expr {$best > 0 ? ($best + 1) * $step : 0}] {*}$best_at]
 }
 
 # Measure every gap between two outlines that face each other

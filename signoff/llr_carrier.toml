@@ -42,7 +42,7 @@ load_ff = 4
 [[timing.port]]
 name = "llr_*"
 modes = ["func"]
-output_ns = [0.0, 0.130]
+output_ns = [0.0, 0.140]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -56,8 +56,8 @@ load_ff = 4
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.520]
-output_ns = [0.0, 0.530]
+input_ns = [0.0, 0.540]
+output_ns = [0.0, 0.540]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

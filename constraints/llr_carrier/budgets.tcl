@@ -15,17 +15,17 @@ set input_budget {
     cfg_retx    {0 140}
     cfg_scale*  {0 140}
     cfg_clip*   {0 140}
-    cfg_grant   {0 170}
+    cfg_grant   {0 180}
     rst_n       {0 160}
-    scan_in*    {0 520}
-    scan_en     {0 520}
-    test_mode   {0 520}
+    scan_in*    {0 540}
+    scan_en     {0 540}
+    test_mode   {0 540}
 }
 
 set output_budget {
     sym_ready   {0 120}
-    llr_*       {0 130}
-    scan_out*   {0 530}
+    llr_*       {0 140}
+    scan_out*   {0 540}
 }
 
 # Scan shift at 10 ns gives every port 40% of the period, as at the top.

@@ -1,6 +1,6 @@
 # Top level flow settings
 
-TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export TOP_FLOW := $(TOP_ROOT)/flow/llr_top
 include $(TOP_ROOT)/flow/common.mk
 
@@ -14,6 +14,12 @@ CARRIER_VIEWS ?= $(TOP_ROOT)/build/llr_top/carrier
 export CARRIER_LEF = $(CARRIER_VIEWS)/llr_carrier.lef
 export CARRIER_SLOW_LIB = $(CARRIER_VIEWS)/llr_carrier_slow.lib
 export CARRIER_FAST_LIB = $(CARRIER_VIEWS)/llr_carrier_fast.lib
+
+# The flow times the top at the slow corner against the partition's budget view
+# (budget_view.tcl), so that its side of every partition port stays within the
+# budget. Hold at the fast corner uses the real view; sign-off uses the real
+# views throughout.
+export CARRIER_BUDGET_LIB = $(CARRIER_VIEWS)/llr_carrier_slow_budget.lib
 
 # Synthesis
 # The partition is a black box here and is timed by its own views from the
@@ -43,7 +49,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # fakeram7_256x256 has only a typical view, so it serves both corners.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(CARRIER_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-export SLOW_LIB_FILES += $(CARRIER_SLOW_LIB)
+export SLOW_LIB_FILES += $(CARRIER_BUDGET_LIB)
 export FAST_LIB_FILES += $(CARRIER_FAST_LIB)
 
 # Constraints

@@ -108,11 +108,6 @@ set straps [dict create \
 # read pin and the gap between the banks.
 set bank_strip 8640
 
-# Port strip
-# A strip along the west edge and in the gap between the banks stays out of every
-# fence, so that the flow's port buffers can sit next to their pins.
-set port_strip 3240
-
 set ::floorplan [dict create \
   die [list 0 0 $die_w $die_h] \
   core [list $core_margin $core_margin $core_east $core_north] \
@@ -133,7 +128,7 @@ set ::floorplan [dict create \
     u_bank1 [list $bank_x $bank_south_y MX]] \
   fences [list \
     spine_west [list \
-      [list [expr {$core_low + $port_strip}] $spine_low $column_middle $spine_high]] \
+      [list $core_low $spine_low $column_middle $spine_high]] \
     spine_symbol [list \
       [list $column_middle $spine_low [lindex $keepout 0] $spine_high]] \
     spine_packer [list \
@@ -142,5 +137,5 @@ set ::floorplan [dict create \
       [list $middle_east_edge $core_low $bank_x $spine_low] \
       [list [expr {$bank_x - $bank_strip}] $spine_low $bank_x $spine_high] \
       [list $middle_east_edge $spine_high $bank_x $core_north] \
-      [list $bank_x [expr {$bank_south_y + $bank_h}] [expr {$core_east - $port_strip}] $bank_north_y]]] \
+      [list $bank_x [expr {$bank_south_y + $bank_h}] $core_east $bank_north_y]]] \
 ]

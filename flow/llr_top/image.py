@@ -2,52 +2,47 @@
 
 import pya
 
-# Read the DEF with cell outlines, fences, the keep-out and pins
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs.split()
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_regions = True
-config.region_layer = "FENCES"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "KEEPOUT"
-config.produce_special_routing = False
-config.produce_routing = False
-config.produce_via_geometry = False
-config.produce_obstructions = False
-config.produce_blockages = False
-config.produce_labels = False
-config.produce_lef_labels = False
+# Build a layout from the box list, one layer per kind of object
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("llr_top")
+kinds = ["fence", "partition", "bank", "keepout", "cell", "pin", "die"]
+layers = {kind: layout.layer(index + 1, 0, kind) for index, kind in enumerate(kinds)}
+with open(boxes) as listing:
+    for line in listing:
+        kind, x0, y0, x1, y1 = line.split()
+        top.shapes(layers[kind]).insert(pya.Box(int(x0), int(y0), int(x1), int(y1)))
+layout.write(gds)
 
+# Draw the fences hatched under the cells, the macros and keep-out filled
+style = {
+    "fence": (0x9fd89f, 5),
+    "partition": (0x8fb4e0, 0),
+    "bank": (0xc9a0dc, 0),
+    "keepout": (0xe06060, 2),
+    "cell": (0x404040, 0),
+    "pin": (0xd08000, 0),
+    "die": (0x000000, 1),
+}
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+view.load_layout(gds, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.max_hier()
-
-# Colour the outlines, fences and keep-out, and hide the rest
-colours = {"OUTLINE": 0x3070c0, "FENCES": 0x30a050, "KEEPOUT": 0xd03030}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    name = properties.source_name if properties.source_name else properties.name
-    colour = None
-    for key, value in colours.items():
-        if key in properties.source:
-            colour = value
-    if colour is None:
-        properties.visible = False
-    else:
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = 5 if "OUTLINE" not in properties.source else 1
+    for index, name in enumerate(kinds):
+        if properties.source_layer == index + 1:
+            colour, pattern = style[name]
+            properties.fill_color = colour
+            properties.frame_color = colour
+            properties.dither_pattern = pattern
     view.set_layer_properties(layer, properties)
     layer.next()
 
-# Save at about 900 pixels across, without cell names
-view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-text-font", "0")
-view.set_config("cell-box-visible", "true")
+# Save at 900 pixels across
 view.zoom_fit()
 view.save_image(png, 900, 650)
 print("image: wrote " + png)

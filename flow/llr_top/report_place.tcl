@@ -9,8 +9,8 @@ estimate_parasitics -placement
 proc llr_report_slack {constraints} {
   foreach name [sta::scenes] {
     set scene [sta::find_scene $name]
-    puts [format "place: %s, corner %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" \
-      $constraints $name \
+    puts [format "place: %s, %s, corner %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" \
+      $::env(REPORT_VIEWS) $constraints $name \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
@@ -57,3 +57,39 @@ puts [format "place: %d standard cells of the top, %.1f um2, in %.1f um2 of rows
   $cells $area $row_area [expr {100.0 * $area / $row_area}]]
 puts [format "place: core %.1f um2, macros %.1f um2" $core_area $macro_area]
 llr_fence_report
+
+# Measure the top's side of each partition port against its budget
+# An input's figure is its worst arrival at a partition pin; an output's is the
+# delay from the pin to the top register plus that register's setup.
+source $::env(TOP_ROOT)/constraints/llr_carrier/budgets.tcl
+set period [sta::time_sta_ui [[sta::find_clock clk] period]]
+foreach {direction budgets} [list input $input_budget output $output_budget] {
+  foreach {pattern budget} $budgets {
+    set worst ""
+    foreach pin [get_pins -quiet -filter "direction == $direction" u_carrier*/$pattern] {
+      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+      if {$path eq "NULL"} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$direction eq "input"} {
+        set figure $arrival
+      } else {
+        set ends [find_timing_paths -from $pin -path_delay max -corner slow -group_path_count 1]
+        if {![llength $ends]} {
+          continue
+        }
+        set end [lindex $ends 0]
+        set figure [expr {[sta::time_sta_ui [$end data_arrival_time]] - $arrival \
+          + $period - 27 - [sta::time_sta_ui [$end data_required_time]]}]
+      }
+      if {$worst eq "" || $figure > [lindex $worst 0]} {
+        set worst [list $figure [get_full_name $pin]]
+      }
+    }
+    if {$worst ne ""} {
+      puts [format "budget: %-6s %-12s top side %6.1f ps at %s, budget %d ps" $direction $pattern \
+        [lindex $worst 0] [lindex $worst 1] [lindex $budget 1]]
+    }
+  }
+}

@@ -1,4 +1,0 @@
-# Placed top as DEF, for the picture
-
-read_db $::env(IMAGE_DB)
-write_def $::env(IMAGE_DEF)
