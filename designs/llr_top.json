@@ -26,6 +26,7 @@
     "rtl/top/llr_packer.sv",
     "rtl/top/llr_parser.sv",
     "rtl/top/llr_pipe.sv",
+    "rtl/top/llr_port_slice.sv",
     "rtl/top/llr_queue.sv",
     "rtl/top/llr_reset_pipe.sv",
     "rtl/top/llr_skid.sv",

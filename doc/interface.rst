@@ -40,6 +40,10 @@ Port                   Width  Dir   Meaning
 ``harq_out_tuser``     13     out   see `Output beats`_
 =====================  =====  ====  ============================================
 
+``harq_out_tdata``, ``harq_out_tlast`` and ``harq_out_tuser`` are register
+outputs too, with no logic between the register and the pin. Bits 255:240 of
+``harq_out_tdata`` are tied to 0 and have no register.
+
 South edge:
 
 ================  =====  ===  ===================================================

@@ -114,8 +114,8 @@ module llr_combiner (
     end
   end
 
-  // Register the east port
-  llr_skid #(
+  // Drive the east port straight from registers
+  llr_port_slice #(
     .WIDTH (254)
   ) u_out (
     .clk       (clk),
