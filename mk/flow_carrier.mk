@@ -29,7 +29,8 @@ CARRIER_FLOORPLAN_INPUTS = cat $(CARRIER_STAMPS)/synth; $(call carrier_section,F
 	cat $(addprefix $(CARRIER_ROOT)/flow/llr_carrier/,pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
 CARRIER_PLACE_INPUTS = cat $(CARRIER_STAMPS)/floorplan; $(call carrier_section,Placement); \
 	cat $(addprefix $(CARRIER_ROOT)/flow/llr_carrier/,scan_stitch.tcl place_repair.tcl)
-CARRIER_CTS_INPUTS = cat $(CARRIER_STAMPS)/place; $(call carrier_section,Clock tree)
+CARRIER_CTS_INPUTS = cat $(CARRIER_STAMPS)/place; $(call carrier_section,Clock tree); \
+	cat $(addprefix $(CARRIER_ROOT)/flow/llr_carrier/,cts_before.tcl cts_after.tcl)
 CARRIER_ROUTE_INPUTS = cat $(CARRIER_STAMPS)/cts; $(call carrier_section,Routing)
 CARRIER_FINAL_INPUTS = cat $(CARRIER_STAMPS)/route; $(call carrier_section,Finish)
 
@@ -66,7 +67,7 @@ carrier-route: carrier-cts
 	$(call carrier_run,route,$(CARRIER_ROUTE_INPUTS),do-route,$(CARRIER_RESULTS)/5_route.odb)
 
 carrier-final: carrier-route
-	$(call carrier_run,final,$(CARRIER_FINAL_INPUTS),do-finish,$(CARRIER_RESULTS)/6_final.odb)
+	$(call carrier_run,final,$(CARRIER_FINAL_INPUTS),do-finish do-gds,$(CARRIER_RESULTS)/6_final.gds)
 
 carrier-abstract: carrier-final
 	$(CARRIER_ORFS) do-generate_abstract

@@ -28,6 +28,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # The flow's SDC leaves scan_en and test_mode free, so shift paths get hold repair.
 export CARRIER_CONSTRAINTS = $(CARRIER_ROOT)/constraints/llr_carrier
 export SDC_FILE = $(CARRIER_CONSTRAINTS)/flow.sdc
+# The flow unsets SDC_FILE before the tree's own hook reads the SDC again.
+export CARRIER_FLOW_SDC = $(SDC_FILE)
 
 # Floorplan
 # The outline comes from trial synthesis at LANES = 1: 4,502 um2 of standard
@@ -66,3 +68,17 @@ export CARRIER_SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# Timing repair runs in cts_after.tcl, once the constraints are read again
+# against the built tree; the window memories join the register tree there.
+export PRE_CTS_TCL = $(CARRIER_FLOW)/cts_before.tcl
+export POST_CTS_TCL = $(CARRIER_FLOW)/cts_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Routing
+# Partitions route on M2 to M6 (MAX_ROUTING_LAYER above); the top keeps M7.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Finish

@@ -1,0 +1,77 @@
+# After the clock tree
+
+# Hang each window memory's clock pin on the leaf net of the register tree
+# whose buffer lies nearest to the pin. Only the ungated tree counts: the walk
+# from the clock net follows the tree's buffers (clkbuf_* and the balancing
+# delaybuf_*) and stops at clock gates.
+set block [ord::get_db_block]
+proc carrier_leaf_nets {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst getFirstOutput] getNet]
+            set next 0
+            foreach sink [$output getITerms] {
+                if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+                    set next 1
+                }
+            }
+            if {$next} {
+                lappend nets $output
+            } else {
+                lappend leaves [list $output {*}[$inst getLocation]]
+            }
+        }
+    }
+    return $leaves
+}
+
+foreach entry $::carrier_memory_clocks {
+    lassign $entry pin root
+    set leaves [carrier_leaf_nets $root]
+    if {[llength $leaves] == 0} {
+        error "cts_after: [$root getName] reaches no leaf buffer"
+    }
+    set box [$pin getBBox]
+    set px [$box xMin]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    utl::info FLW 14 "cts_after: [[$pin getInst] getName]/clk on [$best getName],\
+        [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
+}
+
+# Port budgets follow the built tree: read the constraints again, then
+# repair setup and hold on the propagated clock, and legalize.
+set ::clock_tree_built 1
+if {![info exists ::env(CARRIER_FLOW_SDC)]} {
+    error "cts_after: CARRIER_FLOW_SDC is not set"
+}
+source $::env(CARRIER_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
