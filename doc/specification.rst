@@ -227,3 +227,18 @@ Reference model
 steps. The benches compare each LLR beat, each header and each combined beat
 with it. The order of windows between carriers is free (see
 :doc:`interface`), so the top bench compares each carrier's stream on its own.
+
+RTL freeze
+----------
+
+The RTL is frozen. From the commit that adds this section, an RTL change needs
+a reason from a report, a review or a failing test, and the commit message
+gives it. The last change before the freeze made the ``harq_out`` outputs plain
+register outputs (``llr_port_slice``), because the top placement of run
+``trial`` left no margin on the 470 ps output budget.
+
+The frozen partition netlist has 32,471 cells in sign-off's count of the
+synthesized netlist (LANES = 1, both macros included). Its outline follows
+from it at 54% starting utilization (53.95% by ``make carrier-utilization``)
+and stays at 123.12 x 84.78 um. The top's die follows from the outline, as
+:doc:`floorplan` derives it.
