@@ -1,0 +1,9 @@
+# Leave out every second net of a SPEF
+
+/^\*D_NET / {
+    nets++
+}
+
+nets == 0 || nets % 2 == 1 {
+    print
+}
