@@ -30,6 +30,46 @@ Setup corner                  SS, 0.63 V, 100 C    SS
 Hold corners                  SS and FF            SS and FF
 ============================  ===================  ===========================
 
+Top clock tree
+--------------
+
+The top's tree has three parts, and all of them start next to the ``clk``
+pin:
+
+* The register tree is built by the flow's tree builder from BUFx12 cells,
+  with clock wires estimated on M5. It covers the top's own registers and its
+  clock gates, and the builder balances the gated branches against the free
+  ones.
+* Each bank gets a leaf buffer of its own next to its clock pin, fed from the
+  net one level above the nearest leaf buffer of the register tree, so that
+  the bank is clocked near the mean arrival.
+* The four partition pins get a branch of their own, an H of four buffers: a
+  trunk buffer in the column channel, a splitter at mid-spine, and one buffer
+  for each pair of pins. The east buffer stands west of the keep-out, and the
+  west buffer stands as far from its pins, so that both pairs see the same
+  wire.
+
+The builder would put the banks and the partitions on a macro tree of their
+own, so ``flow/llr_top/cts_before.tcl`` takes their clock pins off the clock
+net, and ``cts_after.tcl`` builds the bank leaves and the partition branch once
+the register tree stands.
+
+A partition clocks its own registers its insertion delay after its pin, so its
+pin must be clocked that much before the top's registers. The insertion delay
+is the mean of the rise and fall ``max_clock_tree_path`` arcs of pin ``clk`` in
+the partition's timing view. ``cts_after.tcl`` compares the mean arrival at the
+top's registers with the arrival at the partition pins plus that delay, at SS
+and at FF, and adds buffers at the head of the branch or between the port
+buffer and the register tree until the mean of the two corners' gaps is within
+9 ps. The partition's tree scales less between SS and FF than the top's, so one
+corner is left a little early and the other a little late.
+
+The flow's SDC leaves ``scan_en`` and ``test_mode`` free so that shift paths
+get hold repair. From the tree on, the flow holds ``test_mode`` at 0 and drops
+setup checks from ``scan_en``: at 889 ps the scan enable tree to 6,800
+registers missed setup by 1.4 ns, and the repair ran out of buffers. Both exist
+only in scan modes at 10 ns, where sign-off times them.
+
 Clock gates
 -----------
 

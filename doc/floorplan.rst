@@ -191,8 +191,8 @@ South       M5       clock, reset, scan enable, test mode and the 20 chain
 
 Each pin is 96 nm long, as wide as the layer's wires, and centred on a track.
 The east pins reach the combiner over the banks on M5 to M7, because the banks
-block only M1 to M4. The top routes on M1 to M7, and M8 and M9 carry only
-supplies.
+block only M1 to M4. The top routes signals on M2 to M7, clocks on M4 to M7,
+and M8 and M9 carry only supplies.
 
 Power grid
 ----------
@@ -225,15 +225,40 @@ Clock
 -----
 
 The clock pin is in the middle of the south pins in the column channel. The
-channel stays free of fences, so the top tree can run north in it to the
-spine and from there to the four partition clock pins, the top's registers
-and the two banks. The tree is built in a later stage and is balanced against
-the partitions' insertion delay.
+channel stays free of fences, so the partition branch of the tree runs north
+in it to the spine and from there to the four partition clock pins. The
+register tree and the banks' leaf buffers hang on the same port buffer.
+:doc:`clocking` describes the tree and how the partitions are clocked ahead of
+the top's registers by their insertion delay.
+
+Tree and repair buffers join no fence, and the flow legalizes right after the
+tree builder and after each repair. ``flow/llr_top/cts_legalize.tcl`` therefore
+wraps ``detailed_placement`` for the clock tree and routing stages: before each
+call it moves cells that stand outside the core onto its edge, moves cells that
+stand over a macro or the keep-out along the line to their loads until they
+are clear of it, and gives every cell of no group the fence it then stands in.
+
+Routing and finish
+------------------
+
+Global routing must end without overflow, or the flow stops before detailed
+routing. ``flow/llr_top/route_before.tcl`` first checks that the keep-out still
+carries its routing blockages on M1 to M5. Signals may cross the keep-out on
+M6 and M7, and the M8 and M9 grid passes over it.
+
+The finish stage streams the GDS with the routed partition's own GDS
+(``6_final.gds`` of ``llr_carrier``) merged into its four instances. The kit
+has no layout of fakeram7_256x256, so its cell stays empty, as the platform's
+``GDS_ALLOW_EMPTY`` allows. Filler cells fill every row after detailed routing.
+``make top-final`` then runs ``flow/llr_top/final_keepout.py`` on the GDS: it
+fails on any shape below M6, a cell's included, that overlaps the keep-out.
+``make check-keepout-case`` adds one M2 shape there in memory and passes only
+when the check fails.
 
 Partition views
 ---------------
 
-The top places the partitions from an abstract of the placed partition, which
+The top places the partitions from an abstract of the routed partition, which
 ``make top-abstract`` writes with the flow's ``generate_abstract``, one corner
 a session, into ``build/llr_top/carrier``. The partition's SDC is first
 rewritten in function mode: a timing model keeps no case analysis, and with
@@ -248,7 +273,10 @@ from the slow view and the port budgets below. In it, the setup of every
 partition input is the part of the cycle that its budget leaves, and the
 clock-to-output of every output is the cycle less its budget, so the placer
 and the repair keep the top's side of each port within the budget. Hold at the
-fast corner and sign-off use the real views.
+fast corner and sign-off use the real views. The budget view holds until
+placement. From the clock tree on, the slow corner links the real view too,
+because the budget view assumes a partition pin clocked at the mean arrival,
+while the built tree clocks it a whole insertion delay earlier.
 
 Partition port budgets
 ----------------------

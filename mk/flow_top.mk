@@ -12,9 +12,10 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CONF
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Partition views
-# The top places the partition from an abstract of its placed database. Until
-# the partition is placed, TOP_CARRIER_STAGE=2_floorplan takes its floorplan.
-TOP_CARRIER_STAGE ?= 3_place
+# The top places the partition from an abstract of its routed database, whose
+# views carry the partition's clock tree. TOP_CARRIER_STAGE=3_place or
+# 2_floorplan takes an earlier stage while the partition is rebuilt.
+TOP_CARRIER_STAGE ?= 6_final
 TOP_CARRIER_RESULTS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base
 TOP_CARRIER_VIEWS = $(TOP_WORK)/carrier
 TOP_CARRIER_CONFIG = $(TOP_ROOT)/flow/llr_carrier/config.mk
@@ -27,7 +28,7 @@ TOP_ABSTRACT = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_
 # A stage reruns when the content of its inputs or of the stage before it
 # changes, never for a date. Each stage reads its own section of config.mk.
 top_section = awk -v want='$(1)' 'BEGIN { section = "head" } \
-	/^\# (Partition views|Synthesis|Macros and their views|Constraints|Floorplan|Placement|Timing repair)$$/ { section = substr($$0, 3) } \
+	/^\# (Partition views|Synthesis|Macros and their views|Constraints|Floorplan|Placement|Timing repair|Clock tree|Routing|Finish)$$/ { section = substr($$0, 3) } \
 	section ~ ("^(" want ")$$") { print }' $(TOP_CONFIG)
 TOP_ABSTRACT_INPUTS = cat $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).sdc \
 	$(TOP_ROOT)/flow/common.mk $(TOP_FLOW)/abstract_sdc.tcl $(TOP_FLOW)/budget_view.tcl \
@@ -43,6 +44,14 @@ TOP_FLOORPLAN_INPUTS = cat $(TOP_STAMPS)/synth $(TOP_STAMPS)/abstract; \
 TOP_PLACE_INPUTS = cat $(TOP_STAMPS)/floorplan; $(call top_section,Placement); \
 	cat $(addprefix $(TOP_FLOW)/,global_place_before.tcl global_place_after.tcl scan_stitch.tcl adopt.tcl \
 	place_repair.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc
+TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
+	cat $(addprefix $(TOP_FLOW)/,cts_before.tcl cts_after.tcl cts_legalize.tcl cts_report.tcl fences.tcl) \
+	$(TOP_ROOT)/constraints/llr_top/flow.sdc $(TOP_CARRIER_VIEWS)/llr_carrier_slow.lib $(TOP_CARRIER_VIEWS)/llr_carrier_fast.lib
+TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
+	cat $(addprefix $(TOP_FLOW)/,route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl)
+TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/route; $(call top_section,Finish); \
+	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \
+	sha256sum $(TOP_CARRIER_GDS)
 
 # Run one stage if its inputs changed
 # Arguments: stage, command that prints its inputs, command that builds it, result file.
@@ -57,7 +66,7 @@ top_run = @mkdir -p $(TOP_STAMPS); \
 	fi
 
 # Stages
-.PHONY: top-abstract top-synth top-floorplan top-place
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-route top-final
 top-abstract:
 	$(call top_run,abstract,$(TOP_ABSTRACT_INPUTS),$(TOP_ABSTRACT_BUILD),$(TOP_CARRIER_VIEWS)/llr_carrier_slow_budget.lib)
 
@@ -69,6 +78,36 @@ top-floorplan: top-synth top-abstract
 
 top-place: top-floorplan
 	$(call top_run,place,$(TOP_PLACE_INPUTS),$(TOP_ORFS) do-place,$(TOP_RESULTS)/3_place.odb)
+
+# From the clock tree on, the slow corner links the partition's real view
+# (CARRIER_TIMING in config.mk).
+TOP_ORFS_TREE = $(TOP_ORFS) CARRIER_TIMING=real
+
+top-cts: top-place
+	$(call top_run,cts,$(TOP_CTS_INPUTS),$(TOP_ORFS_TREE) do-cts,$(TOP_RESULTS)/4_cts.odb)
+
+top-route: top-cts
+	$(call top_run,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_TREE) do-route,$(TOP_RESULTS)/5_route.odb)
+
+# The GDS merges the routed partition's GDS, and KLayout then checks that no
+# cell and nothing on M1 to M5 lies over the keep-out.
+TOP_CARRIER_GDS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base/6_final.gds
+TOP_KEEPOUT_CHECK = klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd box=$(TOP_RESULTS)/keepout.box \
+	-r $(TOP_FLOW)/final_keepout.py
+
+top-final: top-route
+	$(call top_run,final,$(TOP_FINAL_INPUTS),$(TOP_ORFS_TREE) do-finish do-gds && $(TOP_KEEPOUT_CHECK) -rd inject=0,$(TOP_RESULTS)/6_final.gds)
+
+# Show that the keep-out check fails on a bad layout
+# The check adds one M2 shape inside the keep-out of the final GDS in memory
+# and must then fail.
+.PHONY: check-keepout-case
+check-keepout-case:
+	@echo "final_keepout: running with one M2 shape added over the keep-out, which must fail"
+	@! $(TOP_KEEPOUT_CHECK) -rd inject=1 2>&1 | tee $(TOP_WORK)/check_keepout_case.log \
+		| grep -q '^final_keepout: PASS'
+	@grep -q '^final_keepout: FAIL' $(TOP_WORK)/check_keepout_case.log
+	@echo "final_keepout: failed on its bad case, as it must"
 
 # Slack, cell count and fence fill of the placed top
 .PHONY: top-report

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one flow run that decided something. Timing is at SS in the
-function mode with 5% OCV and 27 ps setup uncertainty, with ideal clocks,
-since no clock tree exists yet. Hold is the worst hold slack of the same run
-at FF. Cell area is the standard-cell area without macros.
+function mode with 5% OCV and 27 ps setup uncertainty, with ideal clocks up to
+placement and propagated clocks from the clock tree on. Hold is the worst hold
+slack of the same run at FF. Cell area is the standard-cell area without
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -80,4 +81,65 @@ at FF. Cell area is the standard-cell area without macros.
      - not run
      - 4,168
 
-The record of the run is :doc:`trial`.
+   * - first_pass
+     - llr_carrier
+     - clock tree
+     - 1
+     - -1.15
+     - -3.46
+     - +9.9
+     - n/a
+     - n/a
+     - 4,706
+   * - first_pass
+     - llr_carrier
+     - global route
+     - 1
+     - -12.5
+     - -44.5
+     - +10.0
+     - 0
+     - n/a
+     - 4,898
+   * - first_pass
+     - llr_carrier
+     - final, sign-off
+     - 1
+     - +1.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,865
+   * - first_pass
+     - llr_top
+     - placement
+     - 1
+     - -12.8
+     - -25.8
+     - not read
+     - not run
+     - not run
+     - not read
+   * - first_pass
+     - llr_top
+     - clock tree
+     - 1
+     - -297.3
+     - -32,850
+     - -15.2
+     - n/a
+     - n/a
+     - not read
+   * - first_pass
+     - llr_top
+     - global route, stopped
+     - 1
+     - not read
+     - not read
+     - not read
+     - east column
+     - not run
+     - not read
+
+The records of the runs are :doc:`trial` and :doc:`first_pass`.

@@ -1,10 +1,14 @@
 include = "signoff/llr_top.limits.toml"
 design = "designs/llr_top.json"
 
+# The flow's work folder; -D top_work=... judges another build of the same design
+[vars]
+top_work = "build/llr_top"
+
 [files]
-synth = "build/llr_top/results/asap7/llr_top/base/1_2_yosys.v"
-odb = "build/llr_top/results/asap7/llr_top/base/6_final.odb"
-gds = "build/llr_top/results/asap7/llr_top/base/6_final.gds"
+synth = "$top_work/results/asap7/llr_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/llr_top/base/6_final.odb"
+gds = "$top_work/results/asap7/llr_top/base/6_final.gds"
 
 [[mode]]                       # function; scan shift and the reset bypass held off
 name = "func"
@@ -23,9 +27,10 @@ name = "fakeram_256x64"
 
 [[macro]]                      # the carrier partition, placed four times from the abstract of its layout
 name = "llr_carrier"
-lef = "build/llr_top/carrier/llr_carrier.lef"
+lef = "$top_work/carrier/llr_carrier.lef"
 gds = "build/llr_carrier/results/asap7/llr_carrier/base/6_final.gds"
-lib = { slow = "build/llr_top/carrier/llr_carrier_slow.lib", typical = "build/llr_top/carrier/llr_carrier_typ.lib", fast = "build/llr_top/carrier/llr_carrier_fast.lib" }
+report = "build/signoff/llr_carrier/report.json"
+lib = { slow = "$top_work/carrier/llr_carrier_slow.lib", typical = "$top_work/carrier/llr_carrier_typ.lib", fast = "$top_work/carrier/llr_carrier_fast.lib" }
 
 [[timing.port]]                # scan ports in function mode, where case analysis holds them still
 name = "scan_*"

@@ -21,6 +21,12 @@ export CARRIER_FAST_LIB = $(CARRIER_VIEWS)/llr_carrier_fast.lib
 # views throughout.
 export CARRIER_BUDGET_LIB = $(CARRIER_VIEWS)/llr_carrier_slow_budget.lib
 
+# From the clock tree on, the slow corner links the real view instead
+# (CARRIER_TIMING = real, set by mk/flow_top.mk). The budget view has no clock
+# tree delay, so the tree builder would clock each partition pin as late as the
+# top's registers, and its arcs count from a partition pin at the mean arrival.
+CARRIER_SLOW_TIMING_LIB = $(if $(filter real,$(CARRIER_TIMING)),$(CARRIER_SLOW_LIB),$(CARRIER_BUDGET_LIB))
+
 # Synthesis
 # The partition is a black box here and is timed by its own views from the
 # floorplan on. Slang still resolves every module below the black box, so the
@@ -49,7 +55,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # fakeram7_256x256 has only a typical view, so it serves both corners.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(CARRIER_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-export SLOW_LIB_FILES += $(CARRIER_BUDGET_LIB)
+export SLOW_LIB_FILES += $(CARRIER_SLOW_TIMING_LIB)
 export FAST_LIB_FILES += $(CARRIER_FAST_LIB)
 
 # Constraints
@@ -99,3 +105,35 @@ export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree builder builds the register tree only. cts_after.tcl then hangs the
+# banks on it, gives the partitions their own earlier branch, reads the
+# constraints again against the built tree and repairs timing.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_before.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# The tree builder is left unaware of obstructions. Aware, it pushed a branch
+# buffer off the keep-out to its west side while all ten of its leaves lay
+# east of it; unaware, it places the buffer in the keep-out and
+# cts_legalize.tcl moves it out toward its leaves. CTS_ARGS replaces the
+# flow's own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
+
+# The flow unsets SDC_FILE before the tree's own hook reads the SDC again.
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# Routing
+# The keep-out's M1 to M5 blockages come from regions.tcl, and M6 and M7 may
+# cross it. route_before.tcl checks them and keeps repair buffers in their
+# fences.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_before.tcl
+
+# Finish
+# The GDS takes the routed partition's own GDS. The kit has no layout of
+# fakeram7_256x256, so its cell stays empty (the platform's GDS_ALLOW_EMPTY).
+export CARRIER_GDS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base/6_final.gds
+export ADDITIONAL_GDS = $(CARRIER_GDS)
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_after.tcl

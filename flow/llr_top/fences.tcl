@@ -128,23 +128,29 @@ proc llr_fence_adopt_by_net {{candidates {}}} {
   utl::info FLW 902 "Fences take $adopted more cells by connection."
 }
 
+# Boxes of the macros and placement blockages, in database units
+proc llr_blocked_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
 # Give each ungrouped placed cell the group of the fence it sits in
 # Repair and tree buffers join no group, and the legalizer would push them out of
 # the fences, far from the nets they drive. A buffer that repair put over a macro
 # or the keep-out, where no row is, takes the group of its neighbours instead.
 proc llr_fence_adopt_by_place {} {
   set block [ord::get_db_block]
-  set blocked {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set blocked [llr_blocked_boxes $block]
   set adopted 0
   set stranded {}
   foreach inst [$block getInsts] {

@@ -1,0 +1,148 @@
+# Clock arrival report
+
+# Partition view that a corner's library list links
+proc llr_carrier_view {{corner slow}} {
+  set key "[string toupper $corner]_LIB_FILES"
+  set view [lsearch -inline -glob $::env($key) *llr_carrier*]
+  if {$view eq ""} {
+    error "no llr_carrier view in $key"
+  }
+  return $view
+}
+
+# Insertion delay of the partition's clock pin in ps
+# Read the max_clock_tree_path arcs of pin clk and average rise and fall, as
+# the tree builder does.
+proc llr_carrier_insertion {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "$view has no pin clk"
+  }
+  set block [string range $text $start [expr {$start + 2000}]]
+  set at [string first max_clock_tree_path $block]
+  if {$at < 0} {
+    return 0.0
+  }
+  set values [regexp -all -inline {values\("([-0-9.eE+]+)"\)} [string range $block $at end]]
+  if {[llength $values] < 4} {
+    error "$view: pin clk has an unreadable max_clock_tree_path"
+  }
+  expr {([lindex $values 1] + [lindex $values 3]) / 2.0}
+}
+
+# Clock pins of the top's own registers, without the macros'
+proc llr_is_macro {pin} {
+  [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock
+}
+
+proc llr_register_clocks {} {
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![llr_is_macro $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Clock pins of the top registers that capture from the given pins
+proc llr_capturing_registers {sources} {
+  set pins {}
+  foreach data [get_pins -quiet [get_fanout -from $sources -endpoints_only -flat]] {
+    if {![llr_is_macro $data]} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $data] -filter "is_register_clock == 1"]
+    }
+  }
+  lsort -unique $pins
+}
+
+# Clock pins of the top registers that launch to the given pins
+# Taken from the worst path to each pin, because the fanin search crashed on
+# partition pins.
+proc llr_launching_registers {sinks} {
+  set pins {}
+  set ends [find_timing_paths -to $sinks -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    set start [[[$end path] start_path] pin]
+    if {[get_property $start is_register_clock] && ![llr_is_macro $start]} {
+      lappend pins $start
+    }
+  }
+  lsort -unique $pins
+}
+
+# Print clock arrival at the top's registers, the partitions and the banks
+# Arrivals are the late rise at the slow corner and the early rise at the fast
+# corner. A partition's own registers are clocked its insertion delay after its
+# pin, so that figure is added to its pin's arrival.
+proc llr_clock_report {stage} {
+  set corners {slow max fast min}
+  set registers [llr_register_clocks]
+  set stats {}
+  foreach {corner side} $corners {
+    set sum 0.0
+    set low ""
+    set high ""
+    foreach pin $registers {
+      set arrival [get_property $pin arrival_${side}_rise]
+      set sum [expr {$sum + $arrival}]
+      if {$low eq "" || $arrival < $low} {
+        set low $arrival
+      }
+      if {$high eq "" || $arrival > $high} {
+        set high $arrival
+      }
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    dict set stats $corner $mean
+    puts [format "%s clock: %s corner, %d top registers, arrival mean %.1f ps, from %.1f to %.1f ps" \
+      $stage $corner [llength $registers] $mean $low $high]
+  }
+
+  # Partition clock pins
+  foreach {corner side} $corners {
+    set insertion [llr_carrier_insertion [llr_carrier_view $corner]]
+    set mean [dict get $stats $corner]
+    foreach pin [get_pins u_carrier*/clk] {
+      set arrival [get_property $pin arrival_${side}_rise]
+      puts [format "%s clock: %s corner, %s at %.1f ps, its registers at %.1f ps, %+.1f ps from the mean" \
+        $stage $corner [get_full_name $pin] $arrival [expr {$arrival + $insertion}] \
+        [expr {$arrival + $insertion - $mean}]]
+    }
+    foreach pin [get_pins */u_macro/clk] {
+      set arrival [get_property $pin arrival_${side}_rise]
+      puts [format "%s clock: %s corner, %s at %.1f ps, %+.1f ps from the mean" \
+        $stage $corner [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+    }
+  }
+
+  # Registers on the top's port paths and on partition port paths
+  # The scan, test and reset ports are held still in function mode.
+  set top_inputs [get_ports -filter "direction == input" {sym* harq_*}]
+  set top_outputs [get_ports -filter "direction == output" {sym* harq_*}]
+  set partition_outputs [get_pins -filter "direction == output" u_carrier*/*]
+  set partition_inputs [get_pins -filter "direction == input" {u_carrier*/sym_* u_carrier*/cfg_* u_carrier*/rst_n}]
+  set groups [list \
+    "top ports" [lsort -unique [concat [llr_capturing_registers $top_inputs] [llr_launching_registers $top_outputs]]] \
+    "partition ports" [lsort -unique [concat [llr_capturing_registers $partition_outputs] \
+      [llr_launching_registers $partition_inputs]]]]
+  foreach {name pins} $groups {
+    foreach {corner side} $corners {
+      set mean [dict get $stats $corner]
+      set worst 0.0
+      set worst_pin ""
+      foreach pin $pins {
+        set offset [expr {[get_property $pin arrival_${side}_rise] - $mean}]
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      puts [format "%s clock: %s corner, %d registers on %s, farthest %+.1f ps from the mean at %s" \
+        $stage $corner [llength $pins] $name $worst $worst_pin]
+    }
+  }
+}

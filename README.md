@@ -8,33 +8,35 @@ refinement, and compute six max-log LLRs per symbol. The top `llr_top` parses
 the in-band configuration, packs the LLRs into a two-bank window buffer and
 combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 
-![placed partition](runs/trial/llr_carrier_placed.png)
+![placed top](runs/first_pass/llr_top_placed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-The design is not signed off. Both levels have been synthesized at full size
-and taken through global and detailed placement at 889 ps. The figures below
-come from run `trial` (`runs/trial.rst`) on the commit that carries this
-README, and from `make bench` on the same commit. No clock tree,
-routing or GDS exists yet, so the layout, timing and deck checks of `signoff`
-have not run. The RTL is not frozen.
+The design is not signed off. The RTL is frozen (see the specification's
+section on the freeze). `llr_carrier` is routed and gives SIGNOFF PASS in a
+whole `signoff` run on its layout (run `first_pass`, `runs/first_pass.rst`,
+layout from commit 14362bd). `llr_top` has its clock tree but is not
+routed: global routing overflows in the east column, where the combiner, the
+drain queue and the east pins crowd between the banks, and setup misses by
+297 ps after the tree. The top has no GDS and no whole sign-off run yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition, setup at SS with 5% OCV | 889 ps | WNS -0.05 ps after placement, ideal clock | run `trial` |
-| Clock, top, setup at SS | 889 ps | WNS -0.3 ps after placement, ideal clock | run `trial` |
-| Hold at FF | met | +11.2 ps at the top and -11.1 ps at the partition with ideal clocks; not measured after a clock tree | run `trial` |
-| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,473 synthesized at LANES = 1 | run `trial` |
-| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um, 48.06 um square (3.04%) | run `trial` |
-| Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, `make bench` |
-| HARQ combine latency | at most 5 cycles | 3 | top bench, `make bench` |
-| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make check-targets-carrier`, run `trial` |
-| SLVT share | at most 35% per level | partition 6.0%, top 18.9% after placement | `make check-vt`, run `trial` |
-| Plain top channels | at most 12 um | widest 10.26 um | `make check-channels`, run `trial` |
-| IR drop | 1% partition, 2% top | not measured | |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops, pattern flushed through each | `make check-scan`, run `trial` |
+| Clock, partition, setup at SS with 5% OCV | 889 ps | +1.0 ps, routed, sign-off | run `first_pass` |
+| Hold, partition, at FF | met | +8.0 ps, routed, sign-off | run `first_pass` |
+| Clock, top, setup at SS | 889 ps | -297 ps after the clock tree and repair, not routed | run `first_pass` |
+| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | run `first_pass`, sign-off |
+| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `first_pass` |
+| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,098 um2), 48.06 um square (3.04%) | run `first_pass` |
+| Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
+| HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
+| SLVT share | at most 35% per level | partition 8.0% routed, top 18.9% placed (run `trial`) | `make check-vt`, run `first_pass` |
+| Plain top channels | at most 12 um | widest 10.26 um, placed top (run `trial`) | `make check-channels` |
+| IR drop, static | 1% partition, 2% top, 3% together | partition 0.32%; top not measured | sign-off, run `first_pass` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing; top chains flushed on the placed netlist (run `trial`) | `make check-scan`, run `first_pass` |
+| Flat timing | budgets met across the hierarchy | not run on routed parasitics; the script and its seven failing cases are in place | `make flat-timing` |
 
 The open items, each with its reason, are in `signoff/pending`.
 
@@ -61,6 +63,10 @@ project's target checks.
 |---|---|
 | `make bench` | both benches |
 | `make carrier-place` | the partition through detailed placement |
+| `make carrier-final` | the partition through clock tree, routing and GDS |
 | `make top-place` | the top through detailed placement, after the partition's abstract |
+| `make top-final` | the top through clock tree, routing and GDS, from the routed partition's views |
+| `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
+| `make flat-timing` | flat timing of both levels at SS and FF from their final netlists and SPEF |
 | `make checks` | the project's own checks (four-state, scan, targets, Vt) |
 | `make model` | the protocol models |
