@@ -73,7 +73,7 @@ Top
 
 The top reran from synthesis with the frozen RTL and the routed partition's
 views (``make top-abstract TOP_CARRIER_STAGE=6_final``, one corner a session).
-The floorplan is unchanged: die 326.592 x 233.01 um (76,098 um2), core
+The floorplan is unchanged: die 326.592 x 233.01 um (76,099 um2), core
 (1.08, 1.08) to (325.512, 231.93) um, keep-out 48.06 um square.
 
 Placement ended at -12.8 ps (TNS -25.8 ps) at SS with ideal clocks. The worst

@@ -29,7 +29,7 @@ drain queue and the east pins crowd between the banks, and setup misses by
 | Clock, top, setup at SS | 889 ps | -297 ps after the clock tree and repair, not routed | run `first_pass` |
 | Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | run `first_pass`, sign-off |
 | Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `first_pass` |
-| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,098 um2), 48.06 um square (3.04%) | run `first_pass` |
+| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | run `first_pass` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
 | SLVT share | at most 35% per level | partition 8.0% routed, top 18.9% placed (run `trial`) | `make check-vt`, run `first_pass` |
