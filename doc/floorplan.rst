@@ -69,12 +69,18 @@ the read prefetch and queue and the combiner take about 2,400 um2 of cells
 there after placement, 28% of the east fence. If the partition grows, the die grows
 with it at the same aspect ratio, and so does the east column.
 
-Note that the cells of the east fence do not spread evenly over it. The
-global placer spreads a fence's cells over the fence's bounding box, banks
-included, and the legalizer then moves those that land on a bank into the
-nearest rows of the fence, which are in the gap between the banks. After the
-clock tree the gap holds cells on 69% of its area, and the column north and
-south of the spine about 10% (run ``second_pass``).
+Note that the global placer would not spread the east fence's cells evenly
+by itself. It places a fence's cells over the bounding box of the fence's
+boxes and sees neither the gaps between the boxes nor macros outside the
+fence's group, so it put cells over the banks, and the legalizer moved them
+into the nearest rows of the fence, in the gap between the banks: 69% of the
+gap's area after the clock tree, against about 10% in the column north and
+south of the spine (run ``second_pass``). The flow therefore detaches the east
+fence's group from its region while the global placer runs, and the placer
+places those cells with the unfenced ones around the banks. The fence is
+attached again before the ports are buffered, and the legalizer keeps the
+cells in its boxes. With this, the gap and the column hold cells on 35 to 55%
+of their area after placement.
 
 Grids
 -----

@@ -26,7 +26,7 @@ checks_expect_failure = @mkdir -p $(dir $(2)); \
 checks: check-fourstate check-scan check-targets-carrier check-targets-top check-vt
 
 checks-selftest: check-fourstate-selftest check-scan-selftest check-targets-carrier-selftest \
-	check-targets-top-selftest check-vt-selftest
+	check-targets-top-selftest check-vt-selftest check-ir-share-selftest
 
 # Four-state reset runs
 # The netlist runs follow synthesis; FOURSTATE_REQUIRE_NETLIST=1 makes a missing one fail.
@@ -132,3 +132,17 @@ check-vt-selftest:
 		$(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/cases/vt_mix/slvt_heavy.tcl
 	$(call checks_expect_failure,check-vt-selftest,$(CHECKS_OUT)/vt_mix/slvt_heavy.log,vt_mix: FAIL: SLVT is,\
 		VT_DB=$(CHECKS_OUT)/vt_mix/slvt_heavy.odb $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/vt_mix.tcl)
+
+# Static IR drop of both levels
+# Each level's sign-off judges its own share. A partition cell sees both drops,
+# so their sum must stay within the rail's 3%.
+IR_SHARE_CARRIER ?= $(CHECKS_ROOT)/build/signoff/llr_carrier/report.json
+IR_SHARE_TOP ?= $(CHECKS_ROOT)/build/signoff/llr_top/report.json
+.PHONY: check-ir-share check-ir-share-selftest
+check-ir-share:
+	python3 $(CHECKS_ROOT)/scripts/ir_share.py $(IR_SHARE_CARRIER) $(IR_SHARE_TOP)
+
+check-ir-share-selftest:
+	$(call checks_expect_failure,check-ir-share-selftest,$(CHECKS_OUT)/ir_share/selftest.log,ir_share: FAIL static drop,\
+		python3 $(CHECKS_ROOT)/scripts/ir_share.py $(CHECKS_ROOT)/tests/cases/ir_share/llr_carrier.json \
+		$(CHECKS_ROOT)/tests/cases/ir_share/llr_top.json)

@@ -38,6 +38,7 @@ signoff-checks:
 		CHECKS_CARRIER_DB=$(SIGNOFF_CARRIER_FINAL) CHECKS_TOP_DB=$(SIGNOFF_TOP_FINAL))
 	$(call signoff_step,fourstate,FOURSTATE_REQUIRE_NETLIST=1 $(MAKE) --no-print-directory check-fourstate)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,ir-share,$(MAKE) --no-print-directory check-ir-share)
 
 signoff-summary:
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_RESULTS)); failed=$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \

@@ -36,6 +36,50 @@ set ::fence_free {
   {u_reset_sync/*}
 }
 
+# Fences that the global placer does not see
+# The global placer places a fence's cells over the bounding box of its boxes,
+# and sees neither the gaps between the boxes nor macros that join no group.
+# The east column's boxes wrap around the banks, so the placer put cells over
+# the banks and the legalizer packed them into the gap between the banks: 69%
+# of the gap's area was cells after the tree, and detailed routing stalled
+# there (run second_pass). While the placer runs, the fence's group leaves its
+# region and is marked a debug group, whose cells the placer places with the
+# top-level cells, around the banks. Destroying the group and building it
+# again instead left the database with a broken member list.
+set ::fence_after_global {east_column}
+
+proc llr_fence_lift {names} {
+  set block [ord::get_db_block]
+  set ::llr_lifted {}
+  foreach name $names {
+    set group [$block findGroup $name]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      error "no fence $name to lift"
+    }
+    set region [$group getRegion]
+    $region removeGroup $group
+    $group setType VISUAL_DEBUG
+    lappend ::llr_lifted [list $group $region [$group getName]]
+    utl::info FLW 906 "Fence $name lifted for global placement, [llength [$group getInsts]] cells."
+  }
+}
+
+proc llr_fence_restore {} {
+  if {![info exists ::llr_lifted] || ![llength $::llr_lifted]} {
+    error "no lifted fence to restore"
+  }
+  foreach lifted $::llr_lifted {
+    lassign $lifted group region name
+    $group setType PHYSICAL_CLUSTER
+    $region addGroup $group
+    if {[$group getRegion] ne $region} {
+      error "fence $name did not rejoin its region"
+    }
+    utl::info FLW 907 "Fence $name restored with [llength [$group getInsts]] cells."
+  }
+  set ::llr_lifted {}
+}
+
 # Instance path without the escapes that hierarchical names carry
 proc llr_path {inst} {
   string map {\\ {}} [$inst getName]
@@ -144,13 +188,50 @@ proc llr_blocked_boxes {block} {
   return $boxes
 }
 
+# Tell whether a point lies on a row
+proc llr_on_row {rows x y} {
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a cell to the nearest place inside its fence's boxes
+proc llr_into_fence {inst} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set best ""
+  foreach box [[[$inst getGroup] getRegion] getBoundaries] {
+    set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inside_x $inside_y]
+    }
+  }
+  if {[lindex $best 0] > 0} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    return 1
+  }
+  return 0
+}
+
 # Give each ungrouped placed cell the group of the fence it sits in
 # Repair and tree buffers join no group, and the legalizer would push them out of
 # the fences, far from the nets they drive. A buffer that repair put over a macro
-# or the keep-out, where no row is, takes the group of its neighbours instead.
+# or the keep-out, or anywhere else where no row is, takes the group of its
+# neighbours instead.
 proc llr_fence_adopt_by_place {} {
   set block [ord::get_db_block]
   set blocked [llr_blocked_boxes $block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set adopted 0
   set stranded {}
   foreach inst [$block getInsts] {
@@ -182,6 +263,9 @@ proc llr_fence_adopt_by_place {} {
           break
         }
       }
+      if {[lindex $stranded end] ne $inst && ![llr_on_row $rows $x $y]} {
+        lappend stranded $inst
+      }
     }
   }
   utl::info FLW 903 "Fences take $adopted placed cells by location."
@@ -212,6 +296,20 @@ proc llr_fence_adopt_by_place {} {
   }
   if {$nearest} {
     utl::info FLW 905 "Fences take $nearest stranded cells by distance."
+  }
+
+  # Bring stranded cells into their fence
+  # The legalizer searches 27 um each way. Repair put two buffers of a scan
+  # hop along the die's south edge, under no row and 45 um from the east
+  # column that their load sits in, and the legalizer failed on them (DPL-0036).
+  set moved 0
+  foreach inst $stranded {
+    if {[$inst getGroup] ne "NULL"} {
+      incr moved [llr_into_fence $inst]
+    }
+  }
+  if {$moved} {
+    utl::info FLW 908 "Moved $moved stranded cells into their fences."
   }
 }
 

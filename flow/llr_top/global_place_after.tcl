@@ -4,6 +4,9 @@ source $::env(TOP_FLOW)/keepout.tcl
 source $::env(TOP_FLOW)/fences.tcl
 llr_keepout_place
 
+# Build the east column's fence again, before the ports are buffered
+llr_fence_restore
+
 # Buffer the ports and give each buffer the fence of the logic it serves
 buffer_ports
 set port_buffers {}

@@ -1,6 +1,7 @@
 # Keep-out and ports before global placement
 
 source $::env(TOP_FLOW)/keepout.tcl
+source $::env(TOP_FLOW)/fences.tcl
 
 # Lift the keep-out's blockage while the global placer runs
 # The placer counts a placement blockage against the area of every fence, and
@@ -12,3 +13,6 @@ llr_keepout_lift
 # Port buffers made now would join no fence, and the placer would leave a
 # thousand of them over the banks, between the east pins and the combiner.
 set ::env(DONT_BUFFER_PORTS) 1
+
+# Lift the east column's fence while the global placer runs (see fences.tcl)
+llr_fence_lift $::fence_after_global
