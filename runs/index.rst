@@ -182,5 +182,45 @@ macros.
      - 0
      - not run
      - 4,638
+   * - third_pass
+     - llr_top
+     - placement
+     - 1
+     - -1.8
+     - -7.6
+     - not read
+     - n/a
+     - n/a
+     - 4,249
+   * - third_pass
+     - llr_top
+     - clock tree
+     - 1
+     - -0.5
+     - -1.2
+     - +3.6
+     - n/a
+     - n/a
+     - 4,520
+   * - third_pass
+     - llr_top
+     - global route, after repair
+     - 1
+     - +1.9
+     - 0
+     - +9.3
+     - 0
+     - n/a
+     - 4,644
+   * - third_pass
+     - llr_top
+     - detailed route, three passes
+     - 1
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 1,672 router violations
+     - not read
 
-The records of the runs are :doc:`trial`, :doc:`first_pass` and :doc:`second_pass`.
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass` and :doc:`third_pass`.

@@ -8,7 +8,7 @@ refinement, and compute six max-log LLRs per symbol. The top `llr_top` parses
 the in-band configuration, packs the LLRs into a two-bank window buffer and
 combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 
-![placed top](runs/second_pass/llr_top_placed.png)
+![placed top](runs/third_pass/llr_top_placed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
@@ -17,30 +17,30 @@ The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 The design is not signed off. The RTL is frozen (see the specification's
 section on the freeze). `llr_carrier` is routed and gives SIGNOFF PASS in a
 whole `signoff` run on its layout (run `first_pass`, `runs/first_pass.rst`,
-layout from commit 14362bd). `llr_top` has its clock tree and a global route
-with no overflow (run `second_pass`, `runs/second_pass.rst`, flow of commit
-b0878b4), but its detailed routing did not finish: the combiner and the drain
-queue crowd the gap between the banks at 69% of its area, and setup misses by
-160.6 ps on the global routes. The top has no GDS and no whole sign-off run
-yet.
+layout from commit 14362bd). `llr_top` meets setup and hold after repair on
+its global routes, with no overflow (run `third_pass`, `runs/third_pass.rst`,
+flow of commit c3c38ef), but its detailed routing did not finish in that run:
+it was left at 1,672 violations after three passes, most of its time spent
+where clock gates, clock buffers or delay cells stand together. The top has no
+GDS and no whole sign-off run yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition, setup at SS with 5% OCV | 889 ps | +1.0 ps, routed, sign-off | run `first_pass` |
 | Hold, partition, at FF | met | +8.0 ps, routed, sign-off | run `first_pass` |
-| Clock, top, setup at SS | 889 ps | -160.6 ps after repair on the global routes, not routed in detail | run `second_pass` |
-| Hold, top, at FF | met | +10.0 ps after repair on the global routes | run `second_pass` |
+| Clock, top, setup at SS | 889 ps | +1.9 ps after repair on the global routes, not routed in detail | run `third_pass` |
+| Hold, top, at FF | met | +9.3 ps after repair on the global routes | run `third_pass` |
 | Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | run `first_pass`, sign-off |
-| Top cells | at most 30,000 | 22,679 synthesized; 31,333 standard-cell instances after global route, taps, tree and buffers included | synthesis report, run `second_pass` |
+| Top cells | at most 30,000 | 22,679 synthesized; 31,328 instances after global route, taps, tree and buffers included | synthesis report, run `third_pass` |
 | Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `first_pass` |
 | Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | run `first_pass` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
-| SLVT share | at most 35% per level | partition 8.0% routed, top 19.8% placed | `make check-vt`, run `second_pass` |
-| Plain top channels | at most 12 um | widest 10.80 um, top after the clock tree | `make check-channels`, run `second_pass` |
-| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, top after the clock tree | `make check-pin-tracks`, run `second_pass` |
-| IR drop, static | 1% partition, 2% top, 3% together | partition 0.32%; top not measured | sign-off, run `first_pass` |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing (run `first_pass`); top 6,765 scan flops on its 4 chains after the clock tree | `make check-scan`, `make check-targets-top`, run `second_pass` |
+| SLVT share | at most 35% per level | partition 8.0% routed, top 19.7% after global route | `make check-vt`, run `third_pass` |
+| Plain top channels | at most 12 um | widest 10.80 um, top after global route | `make check-channels`, run `third_pass` |
+| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, top after global route | `make check-pin-tracks`, run `third_pass` |
+| IR drop, static | 1% partition, 2% top, 3% together | partition 0.32%; top not measured | sign-off, run `first_pass`; `make check-ir-share` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing (run `first_pass`); top 6,765 scan flops on its 4 chains, all 20 chains flushed after global route | `make check-scan`, `make check-targets-top`, run `third_pass` |
 | Flat timing | budgets met across the hierarchy | not run on routed parasitics; the script and its seven failing cases are in place | `make flat-timing` |
 
 The open items, each with its reason, are in `signoff/pending`.
