@@ -79,8 +79,9 @@ south of the spine (run ``second_pass``). The flow therefore detaches the east
 fence's group from its region while the global placer runs, and the placer
 places those cells with the unfenced ones around the banks. The fence is
 attached again before the ports are buffered, and the legalizer keeps the
-cells in its boxes. With this, the gap and the column hold cells on 35 to 55%
-of their area after placement.
+cells in its boxes. With this, 8 um squares of the gap hold cells on 37 to
+53% of their area after placement, and those of the column north and south of
+the spine 11 to 46% (run ``third_pass``).
 
 Grids
 -----

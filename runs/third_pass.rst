@@ -112,6 +112,7 @@ Pass     Violations   Time
 1        11,681       33 min
 2        2,494        54 min
 3        1,672        49 min
+4        240          46 min
 =======  ===========  ==========
 
 The first pass of run ``second_pass`` had left 36,597 violations after 38
@@ -125,7 +126,7 @@ clock gates of the staging words and 12 of their BUFx12 leaf buffers stand
 together, and in the gap below the north bank's read pins, where 36 delay
 cells on the read data stand among the combiner's registers.
 
-The run was in its fourth pass when this record was written, so the top has
+The run was in its fifth pass when this record was written, so the top has
 no routed database, no GDS and no whole sign-off run from this pass.
 
 Own checks
@@ -152,11 +153,13 @@ read.
 Open
 ----
 
-* Detailed routing of the top. The clusters of clock gates, leaf buffers
-  and delay cells must spread. One site of padding on each side of ICGx1,
-  BUFx12 and the HB delay cells at every legalization was tried on this
-  floorplan through the tree, and left the fullest squares at 91% and 91%
-  (95% and 93% without it), so padding alone is not enough.
+* Detailed routing of the top, then its GDS and a whole sign-off run. The
+  router converges slowly (240 violations after four passes and 3 hours), and
+  spreading the clusters of clock gates, leaf buffers and delay cells should
+  shorten it. One site of padding on each side of ICGx1, BUFx12 and the HB
+  delay cells at every legalization was tried on this floorplan through the
+  tree, and left the fullest squares at 91% and 91% (95% and 93% without it),
+  so padding alone does not spread them.
 * The global placer diverged in this run at a density of 0.42 and kept a
   snapshot with an overflow of 0.25. At 0.50 it converged, with setup after
   repair on the global routes at +0.2 ps.
