@@ -214,13 +214,13 @@ macros.
      - 4,644
    * - third_pass
      - llr_top
-     - detailed route, four passes
+     - detailed route, five passes
      - 1
      - not read
      - not read
      - not read
      - n/a
-     - 240 router violations
+     - 64 router violations
      - not read
 
 The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass` and :doc:`third_pass`.

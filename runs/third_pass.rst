@@ -113,6 +113,7 @@ Pass     Violations   Time
 2        2,494        54 min
 3        1,672        49 min
 4        240          46 min
+5        64           25 min
 =======  ===========  ==========
 
 The first pass of run ``second_pass`` had left 36,597 violations after 38
@@ -126,7 +127,7 @@ clock gates of the staging words and 12 of their BUFx12 leaf buffers stand
 together, and in the gap below the north bank's read pins, where 36 delay
 cells on the read data stand among the combiner's registers.
 
-The run was in its fifth pass when this record was written, so the top has
+The run was in its sixth pass when this record was written, so the top has
 no routed database, no GDS and no whole sign-off run from this pass.
 
 Own checks
@@ -154,7 +155,7 @@ Open
 ----
 
 * Detailed routing of the top, then its GDS and a whole sign-off run. The
-  router converges slowly (240 violations after four passes and 3 hours), and
+  router converges slowly (64 violations after five passes and 3.4 hours), and
   spreading the clusters of clock gates, leaf buffers and delay cells should
   shorten it. One site of padding on each side of ICGx1, BUFx12 and the HB
   delay cells at every legalization was tried on this floorplan through the

@@ -20,7 +20,7 @@ whole `signoff` run on its layout (run `first_pass`, `runs/first_pass.rst`,
 layout from commit 14362bd). `llr_top` meets setup and hold after repair on
 its global routes, with no overflow (run `third_pass`, `runs/third_pass.rst`,
 flow of commit c3c38ef), but its detailed routing had not finished when the
-run was recorded: it stood at 240 violations after four passes and 3 hours on
+run was recorded: it stood at 64 violations after five passes and 3.4 hours on
 8 threads. The top has no GDS and no whole sign-off run yet.
 
 | Target | Limit | Measured | Source |
