@@ -50,8 +50,9 @@ TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
 	cat $(addprefix $(TOP_FLOW)/,cts_before.tcl cts_after.tcl cts_legalize.tcl cts_report.tcl fences.tcl) \
 	$(TOP_ROOT)/constraints/llr_top/flow.sdc $(TOP_CARRIER_VIEWS)/llr_carrier_slow.lib $(TOP_CARRIER_VIEWS)/llr_carrier_fast.lib \
 	$(TOP_CARRIER_VIEWS)/llr_carrier_slow_port_arrival.txt $(TOP_CARRIER_VIEWS)/llr_carrier_fast_port_arrival.txt
-TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
+TOP_GRT_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
 	cat $(addprefix $(TOP_FLOW)/,route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl)
+TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS)"
 TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/route; $(call top_section,Finish); \
 	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \
 	sha256sum $(TOP_CARRIER_GDS)
@@ -69,7 +70,7 @@ top_run = @mkdir -p $(TOP_STAMPS); \
 	fi
 
 # Stages
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-abstract:
 	$(call top_run,abstract,$(TOP_ABSTRACT_INPUTS),$(TOP_ABSTRACT_BUILD),$(TOP_CARRIER_VIEWS)/llr_carrier_slow_budget.lib)
 
@@ -89,8 +90,16 @@ TOP_ORFS_TREE = $(TOP_ORFS) CARRIER_TIMING=real
 top-cts: top-place
 	$(call top_run,cts,$(TOP_CTS_INPUTS),$(TOP_ORFS_TREE) do-cts,$(TOP_RESULTS)/4_cts.odb)
 
-top-route: top-cts
-	$(call top_run,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_TREE) do-route,$(TOP_RESULTS)/5_route.odb)
+top-grt: top-cts
+	$(call top_run,grt,$(TOP_GRT_INPUTS),$(TOP_ORFS_TREE) do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb)
+
+# Detailed routing is most of the top's run time and waits on its slowest
+# squares, so it takes more threads than the other stages; the count is one of
+# its inputs, since the router repeats its result only at the same count.
+TOP_ROUTE_THREADS = 12
+top-route: top-grt
+	$(call top_run,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_TREE) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb)
 
 # The GDS merges the routed partition's GDS, and KLayout then checks that no
 # cell and nothing on M1 to M5 lies over the keep-out.

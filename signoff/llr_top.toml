@@ -78,3 +78,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains 0 to 3 are stitched after global placement, and each partition's chains inside its own layout"
+
+[[allow]]                      # interface.rst, East edge: bits 255:240 are tied to 0 and have no register
+what = "constant_output"
+names = [
+         "harq_out_tdata[240]", "harq_out_tdata[241]", "harq_out_tdata[242]", "harq_out_tdata[243]",
+         "harq_out_tdata[244]", "harq_out_tdata[245]", "harq_out_tdata[246]", "harq_out_tdata[247]",
+         "harq_out_tdata[248]", "harq_out_tdata[249]", "harq_out_tdata[250]", "harq_out_tdata[251]",
+         "harq_out_tdata[252]", "harq_out_tdata[253]", "harq_out_tdata[254]", "harq_out_tdata[255]"]
+reason = "harq_out_tdata carries 48 LLRs of 5 bits in bits 239:0; the specification ties bits 255:240 to 0"
+
+[[allow]]                      # interface.rst, East edge and Stored beats
+what = "unread_input"
+names = [
+         "harq_in_tdata[240]", "harq_in_tdata[241]", "harq_in_tdata[242]", "harq_in_tdata[243]",
+         "harq_in_tdata[244]", "harq_in_tdata[245]", "harq_in_tdata[246]", "harq_in_tdata[247]",
+         "harq_in_tdata[248]", "harq_in_tdata[249]", "harq_in_tdata[250]", "harq_in_tdata[251]",
+         "harq_in_tdata[252]", "harq_in_tdata[253]", "harq_in_tdata[254]", "harq_in_tdata[255]",
+         "harq_in_tlast"]
+reason = "a stored beat holds 48 soft bits in bits 239:0, so bits 255:240 are not read, and the specification leaves harq_in_tlast unused"
