@@ -52,7 +52,7 @@ TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
 	$(TOP_CARRIER_VIEWS)/llr_carrier_slow_port_arrival.txt $(TOP_CARRIER_VIEWS)/llr_carrier_fast_port_arrival.txt
 TOP_GRT_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
 	cat $(addprefix $(TOP_FLOW)/,route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl)
-TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS)"
+TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_PASSES)"
 TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/route; $(call top_section,Finish); \
 	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \
 	sha256sum $(TOP_CARRIER_GDS)
@@ -97,8 +97,15 @@ top-grt: top-cts
 # squares, so it takes more threads than the other stages; the count is one of
 # its inputs, since the router repeats its result only at the same count.
 TOP_ROUTE_THREADS = 12
+
+# Stop the router after five passes and keep its database
+# Below 100 violations the router turns to single-threaded passes over the
+# violations' guides. On the top such a pass took 53 minutes and removed one
+# of 64 violations, all in one square of 3 x 5 um.
+TOP_ROUTE_PASSES = 5
 top-route: top-grt
 	$(call top_run,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_TREE) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
+		DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb)
 
 # The GDS merges the routed partition's GDS, and KLayout then checks that no
