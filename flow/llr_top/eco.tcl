@@ -1,0 +1,562 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Check the settings
+foreach name {ECO_SOURCE ECO_RESULT ECO_SDC ECO_FUNCTION_MODE ECO_SETUP_MARGIN HOLD_SLACK_MARGIN
+              CORNERS FILL_CELLS CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_USE_CELLS RCX_RULES
+              ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS OPENROAD_EXE NUM_CORES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+
+# Remove an earlier result
+set result $::env(RESULTS_DIR)/$::env(ECO_RESULT)
+file delete $result.odb $result.sdc $result.odb.part $result.sdc.part
+
+# Check the source files
+set source $::env(RESULTS_DIR)/$::env(ECO_SOURCE)
+foreach path [list $source.odb $source.sdc $::env(ECO_SDC) $::env(RCX_RULES)] {
+  if {![file readable $path]} {
+    error "eco: cannot read $path"
+  }
+}
+
+# Load the route result
+load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE).sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+if {[odb::dbBoolProperty_find $block llr_eco_result] ne "NULL"} {
+  error "eco: $source.odb is itself an ECO result"
+}
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Run the route stage's own hook
+# For the top it checks the keep-out's blockages, sets the layer adjustment
+# and makes detailed_placement give new cells the fence they stand in.
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+
+# Extract a database and annotate every corner
+# Extraction runs in an openroad process of its own, because
+# extract_parasitics rewrites the wires of the database it reads. Run in this
+# session on the partition, it left the router 335,346 violations 30% into
+# its first pass. ASAP7 has one set of extraction rules, so every corner reads
+# the same SPEF.
+proc eco_extract {database} {
+  set spef $::env(OBJECTS_DIR)/$::env(ECO_RESULT).spef
+  set script $::env(OBJECTS_DIR)/$::env(ECO_RESULT)_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  file delete $spef
+  log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_extract $source.odb
+
+# Read the tree stage's constraints again
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# measures on the extracted tree as it is read.
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+
+# Time the function mode with scan_en free, as the top's tree stage does
+# scan_en and test_mode act only in scan modes at 10 ns, where sign-off times
+# them. Hold on scan_en stays checked.
+if {$::env(ECO_FUNCTION_MODE)} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+
+# Report slack at each corner
+proc eco_report {stage} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    utl::info FLW 947 [format "eco: %s, corner %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" \
+      $stage $name [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  report_checks -path_delay max -group_path_count 10 -format end -digits 1
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1
+}
+eco_report before
+
+# Take out the fillers
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+
+# Swap the cells of failing paths to SLVT in place
+# A swap between threshold flavours keeps the footprint and the pins, so the
+# nets keep their routes and their extracted parasitics. The resizer's own
+# swaps drop the wires of every net on the cell. On the partition, with no
+# swaps in place, the worst setup slack went from +14.7 ps after repair to
+# -7.8 ps once those nets were routed again. The walk along each path stops
+# at its launching register, so that the clock tree keeps its cells.
+proc eco_barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        break
+      }
+      if {![$pin is_driver]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        break
+      }
+      dict set candidates [$inst getName] [$master getName]
+    }
+  }
+  set count 0
+  dict for {name master} $candidates {
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast] || [eco_barred $fast]
+        || [$db findMaster $fast] eq "NULL" || [[$block findInst $name] isDoNotTouch]} {
+      continue
+    }
+    replace_cell $name $fast
+    incr count
+  }
+  utl::info FLW 948 "eco: round $round, [dict size $candidates] cells on paths under $setup_margin ps, $count swapped to SLVT"
+  incr swapped $count
+  if {$count == 0} {
+    break
+  }
+}
+
+# Count the SLVT share
+set standard 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $name] && ![string match FILLER* $name] && ![string match TAPCELL* $name]} {
+    incr standard
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+}
+utl::info FLW 949 [format "eco: %d cells swapped to SLVT in place, SLVT share %.2f%% of %d cells" \
+  $swapped [expr {100.0 * $slvt / $standard}] $standard]
+report_worst_slack -max -digits 1
+
+# Record every cell and connection
+proc eco_net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  lsort $pins
+}
+
+proc eco_signal {net} {
+  expr {[$net getSigType] in {SIGNAL CLOCK}}
+}
+
+proc eco_pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[eco_signal $net]} {
+    dict set connections [$net getName] [eco_net_pins $net]
+  }
+}
+
+# Route the changed nets globally as the route stage does
+# Each incremental call resets the congestion setting, so -allow_congestion
+# is passed again when the route stage had it.
+set incremental_args {}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  lappend incremental_args -allow_congestion
+}
+log_cmd global_route -start_incremental {*}$incremental_args
+
+# Repair setup without buffers
+# The resizer judges buffering and buffer removal on the global router's
+# route of a net, and the router keeps none for a net that is routed in
+# detail, so setup repair stopped with RSZ-0074 at the first such move.
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -skip_buffering -skip_buffer_removal -verbose
+
+# Repair hold with the hold cells
+# HB1xp67 to HB4xp67 are barred with every *xp* cell by the shared list and
+# are freed for this repair only, as in the tree stage.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[llength $hold_cells] == 0} {
+  error "eco: no HB*xp67 hold cells in the libraries"
+}
+unset_dont_use $hold_cells
+log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets whose pins changed or moved
+# A resized cell whose new master has the same pin shapes, on the same spot,
+# leaves its nets' routes valid.
+set inserted 0
+set resized 0
+set moved 0
+set touched [dict create]
+set footprints {}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $masters $name]} {
+    incr inserted
+  } elseif {[dict get $masters $name] ne [$master getName]} {
+    incr resized
+    set old [$db findMaster [dict get $masters $name]]
+    if {[dict get $places $name] eq $place && [eco_pin_shapes $old] eq [eco_pin_shapes $master]} {
+      continue
+    }
+  } elseif {[dict get $places $name] ne $place} {
+    incr moved
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend footprints [list [expr {[$box xMin] - $site_width}] [$box yMin] \
+    [expr {[$box xMax] + $site_width}] [$box yMax]]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [eco_signal $net]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $inserted)}]
+foreach net [$block getNets] {
+  if {[eco_signal $net] && (![dict exists $connections [$net getName]]
+      || [dict get $connections [$net getName]] ne [eco_net_pins $net])} {
+    dict set touched [$net getName] 1
+  }
+}
+utl::info FLW 940 "eco: $inserted cells inserted, $resized resized, $removed removed, $moved moved"
+
+# Find the routed nets that run over a box
+# Returns the nets of at most max_pins pins with a wire shape on routing level
+# top_level or below that overlaps one of the boxes. A net's pins bound its
+# wires to within a few um, which skips most nets before their shapes are read.
+proc eco_nets_over {boxes top_level max_pins} {
+  set block [ord::get_db_block]
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![eco_signal $net]
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} {
+      continue
+    }
+    set pins [$net getTermBBox]
+    set near {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$pins xMin] - $reach <= $x1 && [$pins xMax] + $reach >= $x0
+          && [$pins yMin] - $reach <= $y1 && [$pins yMax] + $reach >= $y0} {
+        lappend near $box
+      }
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    set hit 0
+    $walker begin $wire
+    while {!$hit && [$walker getNextPath $path]} {
+      while {!$hit && [$walker getNextShape $shape]} {
+        if {[[$shape cget -layer] getRoutingLevel] > $top_level} {
+          continue
+        }
+        set figure [$shape cget -shape]
+        foreach box $near {
+          lassign $box x0 y0 x1 y1
+          if {[$figure xMin] < $x1 && [$figure xMax] > $x0 && [$figure yMin] < $y1 && [$figure yMax] > $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Take in the small nets that run over new and moved cells
+# The legalizer puts a cell where other nets' wires may run on M1 and M2, and
+# the router keeps those wires in its first passes. On the partition an
+# upsized cell moved 0.65 um and one row under a three-pin net routed on M2,
+# and one short between that net and the cell's own net stayed for 30
+# passes. Larger nets stay routed: unrouted as well, fanout and scan enable
+# nets of 47 to 76 pins came back with 25 violations that three attempts did
+# not clear.
+set small_net_pins 4
+set over 0
+foreach net [eco_nets_over $footprints 2 $small_net_pins] {
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] 1
+    incr over
+  }
+}
+utl::info FLW 950 "eco: $over untouched nets of at most $small_net_pins pins run over [llength $footprints] new or moved cells"
+
+# Unroute the touched nets
+set unrouted 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+utl::info FLW 941 "eco: [dict size $touched] nets changed, $unrouted of them still had wires"
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_RESULT)_congestion.rpt
+
+# Lift the non-default rules of routed nets while the router runs
+# The clock nets' double spacing held 549 violations on M1 and M2 for 60
+# passes on the partition, between new wires and clock wires that stay, most
+# of them at the pins of cells next to the new ones. Every rule returns after
+# routing. A net to be routed keeps its rule.
+set rules [dict create]
+proc eco_lift_rules {} {
+  global rules
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![eco_signal $net]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr open
+      if {[llength [$net getGuides]] == 0} {
+        error "eco: net [$net getName] has neither wires nor guides"
+      }
+      if {[dict exists $rules [$net getName]]} {
+        $net setNonDefaultRule [dict get $rules [$net getName]]
+        dict unset rules [$net getName]
+      }
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 946 "eco: $open nets to route, [dict size $rules] routed nets without their non-default rule"
+}
+
+# Read the boxes and the nets of the router's violations
+proc eco_violations {report} {
+  set boxes {}
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach item [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $item -> name]} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+                 $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  list $boxes [lsort -unique $nets]
+}
+
+# Route in detail
+# The router keeps the wires of every routed net and routes the nets without
+# wires. It can stop with DRT-1231 on a pin without an access point next to a
+# new cell, on a net that the ECO did not touch, or leave a violation that its
+# passes do not clear. The nets named in either, and the small nets that run
+# within 0.5 um of a violation, are then unrouted as well and the router runs
+# again.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+set microns [$block getDbUnitsPerMicron]
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/$::env(ECO_RESULT)_drc_*.rpt]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  eco_lift_rules
+  set drc_report $::env(REPORTS_DIR)/$::env(ECO_RESULT)_drc_$attempt.rpt
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route -output_drc $drc_report {*}$route_args -verbose 1} message]
+  set output [utl::teeStringEnd]
+
+  # Find the nets to route again
+  set again [dict create]
+  if {$failed} {
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set split [string last / $pin]
+      set owner [string range $pin 0 [expr {$split - 1}]]
+      set term [string range $pin [expr {$split + 1}] end]
+      if {$owner eq "PIN"} {
+        set net [[$block findBTerm $term] getNet]
+      } else {
+        set inst [$block findInst $owner]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $owner]]
+        }
+        set net [[$inst findITerm $term] getNet]
+      }
+      dict set again [$net getName] "DRT-1231 at $pin"
+    }
+    if {[dict size $again] == 0} {
+      error "eco: detailed routing failed: $message"
+    }
+  } elseif {[file exists $drc_report]} {
+    lassign [eco_violations $drc_report] boxes names
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [eco_signal $net]} {
+        dict set again $name "a violation"
+      }
+    }
+    set margin [expr {0.5 * $microns}]
+    set areas [lmap box $boxes {
+      lmap value $box delta [list -$margin -$margin $margin $margin] {
+        expr {round($value * $microns + $delta)}
+      }
+    }]
+    if {[llength $areas] > 0} {
+      foreach net [eco_nets_over $areas 3 $small_net_pins] {
+        if {![dict exists $again [$net getName]]} {
+          dict set again [$net getName] "a wire near a violation"
+        }
+      }
+    }
+  }
+  if {[dict size $again] == 0 || $attempt == $attempts} {
+    break
+  }
+
+  # Unroute them
+  dict for {name reason} $again {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 942 "eco: $reason, net $name unrouted for attempt [expr {$attempt + 1}]"
+  }
+}
+if {$failed} {
+  error "eco: detailed routing failed after $attempt attempts: $message"
+}
+
+# Give the non-default rules back
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+# Stop on any violation the router left
+if {![file exists $drc_report]} {
+  error "eco: the router wrote no report $drc_report"
+}
+set file [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+utl::info FLW 943 "eco: detailed routing left $violations violations after $attempt attempts"
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations (see $drc_report), no result written"
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets, no result written"
+}
+
+# Report antenna violations
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_RESULT)_antennas.log]
+utl::info FLW 944 "eco: $antenna_nets nets break an antenna rule"
+
+# Fill the rows again and connect the supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Report slack on a new extraction
+set routed $::env(OBJECTS_DIR)/$::env(ECO_RESULT)_routed.odb
+write_db $routed
+eco_extract $routed
+eco_report after
+
+# Mark and write the result
+# Each file is written under a temporary name and renamed, so that an
+# interrupted run leaves no result that the finish stage could take.
+odb::dbBoolProperty_create $block llr_eco_result 1
+write_sdc -no_timestamp $result.sdc.part
+write_db $result.odb.part
+file rename -force $result.sdc.part $result.sdc
+file rename -force $result.odb.part $result.odb
+utl::info FLW 945 "eco: wrote $result.odb"
