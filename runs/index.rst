@@ -222,5 +222,15 @@ macros.
      - n/a
      - 64 router violations
      - not read
+   * - fourth_pass
+     - llr_top
+     - detailed route, six passes
+     - 1
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 63 router violations, all in one 3 x 5 um square
+     - not read
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass` and :doc:`third_pass`.
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass` and :doc:`fourth_pass`.

@@ -19,9 +19,11 @@ section on the freeze). `llr_carrier` is routed and gives SIGNOFF PASS in a
 whole `signoff` run on its layout (run `first_pass`, `runs/first_pass.rst`,
 layout from commit 14362bd). `llr_top` meets setup and hold after repair on
 its global routes, with no overflow (run `third_pass`, `runs/third_pass.rst`,
-flow of commit c3c38ef), but its detailed routing had not finished when the
-run was recorded: it stood at 64 violations after five passes and 3.4 hours on
-8 threads. The top has no GDS and no whole sign-off run yet.
+flow of commit c3c38ef). Its detailed routing stood at 64 violations after
+five passes and 63 after six, all in one 3 x 5 um square of the packer where
+staging flops, clock gates and clock buffers crowd (run `fourth_pass`,
+`runs/fourth_pass.rst`). The route stage now stops after five passes (commit
+836fa2f). The top has no GDS and no whole sign-off run yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -69,7 +71,10 @@ project's target checks.
 | `make carrier-place` | the partition through detailed placement |
 | `make carrier-final` | the partition through clock tree, routing and GDS |
 | `make top-place` | the top through detailed placement, after the partition's abstract |
-| `make top-final` | the top through clock tree, routing and GDS, from the routed partition's views |
+| `make top-grt` | the top through clock tree and global routing, from the routed partition's views |
+| `make top-route` | the top through detailed routing (five passes, 12 threads) |
+| `make top-final` | the top through GDS |
+| `make top-eco` | a timing repair of the routed top with local rerouting; not yet taken by `make top-final` |
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
 | `make flat-timing` | flat timing of both levels at SS and FF from their final netlists and SPEF |
 | `make checks` | the project's own checks (four-state, scan, targets, Vt) |
