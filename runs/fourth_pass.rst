@@ -53,6 +53,25 @@ loads), so the placer gathers them. Each beat has its own clock gate, and
 each gated clock's tree then sends a root buffer and two branch buffers into
 the same square.
 
+Spreading the square was tried on the global-route database, outside the
+flow: the 997 cells whose origins lie in x 254 to 268 um and y 113 to 131 um
+got padding on both sides and were legalized again, with the cells beyond a
+ring of about 14 um locked. Cell area in the 5 um square at x 260 um and
+y 120 um, and the cells' displacement:
+
+===================  ============  ===============  ===============
+Padding (sites)      Square fill   Mean move        Largest move
+===================  ============  ===============  ===============
+none                 97%           n/a              n/a
+2                    79%           1.3 um           8.7 um
+3                    75%           1.9 um           7.8 um
+===================  ============  ===============  ===============
+
+The square below it (y 110 um) holds cells on 98% of its area and had no
+violation, so crowding alone does not explain the stall. The gated trees,
+which reach into the square from every beat, are the likely other part, which
+was not tested.
+
 The route stage now stops after five passes and keeps the router's database
 (commit 836fa2f), so that the finish stage and sign-off can run on a layout
 with the 64 violations known, and the square can be worked on locally.
