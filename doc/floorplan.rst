@@ -267,6 +267,12 @@ routing. ``flow/llr_top/route_before.tcl`` first checks that the keep-out still
 carries its routing blockages on M1 to M5. Signals may cross the keep-out on
 M6 and M7, and the M8 and M9 grid passes over it.
 
+Detailed routing runs on 12 threads and stops after five passes. Below 100
+violations the router works on boxes along the guides of the violating nets
+in passes that use one thread, and on the top such a pass took 53 minutes for
+one violation (run ``fourth_pass``). The last violations are therefore left
+for local work on the routed database.
+
 The finish stage streams the GDS with the routed partition's own GDS
 (``6_final.gds`` of ``llr_carrier``) merged into its four instances. The kit
 has no layout of fakeram7_256x256, so its cell stays empty, as the platform's
