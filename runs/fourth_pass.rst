@@ -85,6 +85,35 @@ passes when this record was written. It is chained to the finish stage, a
 whole sign-off run of the top, flat timing at SS and FF and the IR share
 check in the build cache, none of which had run.
 
+Route cleanup stage
+-------------------
+
+``make top-clean`` reads the router's report of the routed top, grows each
+cluster of violations into a window, pads the window's cells by two sites and
+legalizes them with the cells beyond a 14 um ring locked, then routes again
+the nets of moved cells, the nets named in the violations and the small nets
+that cross a window or run over a moved cell. It writes 5_5_clean only when
+the router ends at 0 violations. It was run on a copy of the routed
+partition, with three violations seeded in a report in the router's format
+(two windows), on 3 threads:
+
+==============================  ==============================
+Figure                          Result
+==============================  ==============================
+Fullest 5 um square             97% to 70%, 98% to 62%
+Cells moved                     554, mean 0.54 um, largest 2.48 um
+Nets routed again               1,197
+Router violations by pass       1,079, 52, 21, 0
+SS setup / FF hold              +1.0 / +8.0 ps to +1.3 / +8.0 ps
+Run time                        37 min, 33 of them in the router
+==============================  ==============================
+
+The router swept the whole partition in its first two passes (about 12
+minutes each), so the stage's time on the top will follow the die, not the
+windows. A missing window file and a missing database each stopped it with no
+result. It has not run on the top, and the finish stage does not take its
+result yet.
+
 Sign-off on the global-route database
 -------------------------------------
 
@@ -136,11 +165,12 @@ missing database each stopped the stage with no result.
 Open
 ----
 
-* The 64 violations in the packer's square. Spreading the square's cells
-  (the staging flops of one LLR bit, their clock gates and the gated trees'
-  buffers) and routing its nets again on the routed database is the next
-  step. The same crowding should then be kept out of the placement. Where
+* The 64 violations in the packer's square: run ``make top-clean`` on the
+  capped route and let the finish stage take its result. The same crowding should then be kept out of the placement. Where
   the first five passes spent their time was not traced.
 * The top's finish stage, whole sign-off run, flat timing, IR share and the
   project's checks on the routed top, which wait for the capped route.
 * The ECO stage's setup loss after rerouting.
+* ``flow/llr_top/route_clean.tcl`` repeats about 90 lines of
+  ``flow/llr_top/eco.tcl`` (the routing and retry loop and the extraction), as
+  both were tested. They should share one file.

@@ -74,6 +74,7 @@ project's target checks.
 | `make top-grt` | the top through clock tree and global routing, from the routed partition's views |
 | `make top-route` | the top through detailed routing (five passes, 12 threads) |
 | `make top-final` | the top through GDS |
+| `make top-clean` | local spreading and rerouting around the routed top's last router violations; not yet taken by `make top-final` |
 | `make top-eco` | a timing repair of the routed top with local rerouting; not yet taken by `make top-final` |
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
 | `make flat-timing` | flat timing of both levels at SS and FF from their final netlists and SPEF |
