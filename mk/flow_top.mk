@@ -47,13 +47,13 @@ TOP_PLACE_INPUTS = cat $(TOP_STAMPS)/floorplan; $(call top_section,Placement); \
 	cat $(addprefix $(TOP_FLOW)/,global_place_before.tcl global_place_after.tcl scan_stitch.tcl adopt.tcl \
 	place_repair.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc
 TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
-	cat $(addprefix $(TOP_FLOW)/,cts_before.tcl cts_after.tcl cts_legalize.tcl cts_report.tcl fences.tcl) \
+	cat $(addprefix $(TOP_FLOW)/,cts_before.tcl cts_after.tcl cts_spread.tcl cts_legalize.tcl cts_report.tcl fences.tcl) \
 	$(TOP_ROOT)/constraints/llr_top/flow.sdc $(TOP_CARRIER_VIEWS)/llr_carrier_slow.lib $(TOP_CARRIER_VIEWS)/llr_carrier_fast.lib \
 	$(TOP_CARRIER_VIEWS)/llr_carrier_slow_port_arrival.txt $(TOP_CARRIER_VIEWS)/llr_carrier_fast_port_arrival.txt
 TOP_GRT_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
 	cat $(addprefix $(TOP_FLOW)/,route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl)
 TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_PASSES)"
-TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/route; $(call top_section,Finish); \
+TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/clean; $(call top_section,Finish); \
 	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \
 	sha256sum $(TOP_CARRIER_GDS)
 
@@ -114,8 +114,15 @@ TOP_CARRIER_GDS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base/6
 TOP_KEEPOUT_CHECK = klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd box=$(TOP_RESULTS)/keepout.box \
 	-r $(TOP_FLOW)/final_keepout.py
 
-top-final: top-route
-	$(call top_run,final,$(TOP_FINAL_INPUTS),$(TOP_ORFS_TREE) do-finish do-gds && $(TOP_KEEPOUT_CHECK) -rd inject=0,$(TOP_RESULTS)/6_final.gds)
+# The finish stage takes the cleanup's result (mk/clean.mk), which is the
+# route's own database when the router left no violation: it copies it over
+# 5_route.odb and .sdc, which ORFS's finish step reads.
+TOP_FINAL_TAKE_CLEAN = cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
+	cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
+
+top-final: top-clean
+	$(call top_run,final,$(TOP_FINAL_INPUTS),$(TOP_FINAL_TAKE_CLEAN) && $(TOP_ORFS_TREE) do-finish do-gds && \
+		$(TOP_KEEPOUT_CHECK) -rd inject=0,$(TOP_RESULTS)/6_final.gds)
 
 # Show that the keep-out check fails on a bad layout
 # The check adds one M2 shape inside the keep-out of the final GDS in memory

@@ -1,6 +1,18 @@
 # After the clock tree
 
 source $::env(TOP_FLOW)/geometry.tcl
+source $::env(TOP_FLOW)/cts_spread.tcl
+
+# Free the clock gates that cts_before.tcl held for the tree builder
+if {![info exists ::llr_held_gates]} {
+  error "cts_after: cts_before.tcl left no list of held clock gates"
+}
+foreach inst $::llr_held_gates {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "cts_after: held clock gate [$inst getName] is [$inst getPlacementStatus], not FIRM"
+  }
+  $inst setPlacementStatus PLACED
+}
 
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -206,6 +218,7 @@ if {abs($gap) > 9.0} {
   error "cts_after: the partition pins are [format %+.1f $gap] ps off their place after $step steps"
 }
 detailed_placement
+llr_spread_crowded cts_after 0.80 2
 
 # Read the constraints again against the built tree
 # Port budgets now count from the registers' mean arrival.
