@@ -52,8 +52,8 @@ TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
 	$(TOP_CARRIER_VIEWS)/llr_carrier_slow_port_arrival.txt $(TOP_CARRIER_VIEWS)/llr_carrier_fast_port_arrival.txt
 TOP_GRT_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
 	cat $(addprefix $(TOP_FLOW)/,route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl)
-TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_PASSES)"
-TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/clean; $(call top_section,Finish); \
+TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_END_ITERATION)"
+TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/$(TOP_FINAL_FROM); echo "from $(TOP_FINAL_FROM)"; $(call top_section,Finish); \
 	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \
 	sha256sum $(TOP_CARRIER_GDS)
 
@@ -98,14 +98,16 @@ top-grt: top-cts
 # its inputs, since the router repeats its result only at the same count.
 TOP_ROUTE_THREADS = 12
 
-# Stop the router after five passes and keep its database
-# Below 100 violations the router turns to single-threaded passes over the
-# violations' guides. On the top such a pass took 53 minutes and removed one
-# of 64 violations, all in one square of 3 x 5 um.
-TOP_ROUTE_PASSES = 5
+# Stop the router after its pass numbered 5 and keep its database
+# The router counts its passes from 0, so it runs six. Below 100 violations
+# it turns to single-threaded passes over the violations' guides: on the top
+# the sixth pass took 53 minutes and removed one of 64 violations, all in one
+# square of 3 x 5 um (run fourth_pass). The stage input still reads
+# "passes", as when the value was first set.
+TOP_ROUTE_END_ITERATION = 5
 top-route: top-grt
 	$(call top_run,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_TREE) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
-		DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) \
+		DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb)
 
 # The GDS merges the routed partition's GDS, and KLayout then checks that no
@@ -116,12 +118,20 @@ TOP_KEEPOUT_CHECK = klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd box=$(TOP
 
 # The finish stage takes the cleanup's result (mk/clean.mk), which is the
 # route's own database when the router left no violation: it copies it over
-# 5_route.odb and .sdc, which ORFS's finish step reads.
-TOP_FINAL_TAKE_CLEAN = cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
+# 5_route.odb and .sdc, which ORFS's finish step reads. TOP_FINAL_FROM=route
+# takes the route stage's database as it is, with the router's violations,
+# for a GDS and a sign-off run of a layout that the cleanup has not cleared.
+TOP_FINAL_FROM ?= clean
+ifeq ($(filter clean route,$(TOP_FINAL_FROM)),)
+$(error TOP_FINAL_FROM is '$(TOP_FINAL_FROM)'; it must be clean or route)
+endif
+TOP_FINAL_TAKE_clean = cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
 	cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
+TOP_FINAL_TAKE_route = cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 
-top-final: top-clean
-	$(call top_run,final,$(TOP_FINAL_INPUTS),$(TOP_FINAL_TAKE_CLEAN) && $(TOP_ORFS_TREE) do-finish do-gds && \
+top-final: top-$(TOP_FINAL_FROM)
+	$(call top_run,final,$(TOP_FINAL_INPUTS),$(TOP_FINAL_TAKE_$(TOP_FINAL_FROM)) && $(TOP_ORFS_TREE) do-finish do-gds && \
 		$(TOP_KEEPOUT_CHECK) -rd inject=0,$(TOP_RESULTS)/6_final.gds)
 
 # Show that the keep-out check fails on a bad layout
@@ -215,6 +225,11 @@ top-image: top-place
 		$(TOP_CHECK) $(TOP_FLOW)/image_boxes.tcl
 	klayout -zz -rd boxes=$(TOP_WORK)/llr_top_place.boxes -rd gds=$(TOP_WORK)/llr_top_place_boxes.gds \
 		-rd png=$(TOP_WORK)/llr_top_place.png -r $(TOP_FLOW)/image.py
+
+# Picture of the routed top, from its GDS
+.PHONY: top-image-final
+top-image-final: top-final
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP_WORK)/llr_top_final.png -r $(TOP_FLOW)/image_final.py
 
 # Early sign-off on the placed top
 .PHONY: top-signoff-early
