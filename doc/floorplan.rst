@@ -259,6 +259,17 @@ call it moves cells that stand outside the core onto its edge, moves cells that
 stand over a macro or the keep-out along the line to their loads until they
 are clear of it, and gives every cell of no group the fence it then stands in.
 
+The tree builder moves each clock gate to the centre of its sinks' box. The
+packer's staging slots hold one LLR bit of every beat side by side, so the
+sinks of all 64 staging gates share nearly one centre, and the gates and the
+root buffers of their trees would stack in one square of the packer's fence.
+``flow/llr_top/cts_before.tcl`` therefore holds each gate whose sinks' centre
+has seven or more other gates' centres within a 15 um square where placement
+put it, next to its enable logic, while the tree is built. After the tree,
+``flow/llr_top/cts_spread.tcl`` gives every cell in and around a 5 um square
+that cells cover to more than 80% two more sites of padding on each side and
+legalizes again (run ``fifth_pass``).
+
 Routing and finish
 ------------------
 
@@ -267,11 +278,15 @@ routing. ``flow/llr_top/route_before.tcl`` first checks that the keep-out still
 carries its routing blockages on M1 to M5. Signals may cross the keep-out on
 M6 and M7, and the M8 and M9 grid passes over it.
 
-Detailed routing runs on 12 threads and stops after five passes. Below 100
-violations the router works on boxes along the guides of the violating nets
-in passes that use one thread, and on the top such a pass took 53 minutes for
-one violation (run ``fourth_pass``). The last violations are therefore left
-for local work on the routed database.
+Detailed routing runs on 12 threads and stops after its pass numbered 5,
+the sixth. Below 100 violations the router works on boxes along the guides
+of the violating nets in passes that use one thread, and on the top such a
+pass took 53 minutes for one violation (run ``fourth_pass``). The last
+violations are therefore left for local work on the routed database: ``make
+top-clean`` spreads the cells around each cluster of them and routes the
+touched nets again, and writes a result only when routing is clean. ``make
+top-final`` takes that result; with ``TOP_FINAL_FROM=route`` it takes the
+route's own database, violations included.
 
 The finish stage streams the GDS with the routed partition's own GDS
 (``6_final.gds`` of ``llr_carrier``) merged into its four instances. The kit

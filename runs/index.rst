@@ -232,5 +232,45 @@ macros.
      - n/a
      - 63 router violations, all in one 3 x 5 um square
      - not read
+   * - fifth_pass
+     - llr_top
+     - clock tree
+     - 1
+     - -0.3
+     - -0.3
+     - +5.0
+     - n/a
+     - n/a
+     - 4,635
+   * - fifth_pass
+     - llr_top
+     - global route, after repair
+     - 1
+     - -8.5
+     - -48.8
+     - +10.0
+     - 0
+     - n/a
+     - 4,666
+   * - fifth_pass
+     - llr_top
+     - detailed route, six passes
+     - 1
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 11 router violations in the packer's square
+     - not read
+   * - fifth_pass
+     - llr_top
+     - final, sign-off (route's own database)
+     - 1
+     - -4.8
+     - -12.9
+     - -0.07
+     - n/a
+     - 3 shorts, 1 cut spacing (routing); DRC not read
+     - 4,666
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass` and :doc:`fourth_pass`.
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass` and :doc:`fifth_pass`.
