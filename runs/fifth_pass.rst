@@ -166,10 +166,21 @@ printed them (excerpt):
     OPEN  lvs          6 of 7 items passed, 872 s
     OPEN  routing      4 of 8 items passed, 902 s
     FAIL  rtl          6 of 7 items passed, 969 s    (pending row, nothing fails)
-    (drc: 159 windows, still running when this record was written)
+    PASS  mutants      2 of 2 items passed, 1927 s
+    FAIL  drc          3 of 4 items passed, 2668 s   (pending row, nothing fails)
+    FAIL  levels       1 of 2 items passed, 0 s      (pending row, nothing fails)
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s      (pending row, nothing fails)
+    SIGNOFF FAIL llr_top (not signed off): 7 passed; failed: gatesim, equiv,
+      rtl, structure, crossings, placement, macros, grid, antenna, power, ir,
+      drc, corners, parasitics, clocks, sdc, constrained, exceptions, levels,
+      record; open: routing, lvs, slack
 
 Every FAIL above is a pending row under which nothing failed any more: the
-run asks for the row to go, and this commit removes those 17 rows. What is
+run asks for the row to go, and this record removes those 20 rows. The
+whole run was not repeated with the shorter list, so its verdict against that
+list is not read. What is
 left, by class:
 
 * Routing and LVS: of the router's 11 markers, sign-off's own check counts
@@ -187,9 +198,11 @@ left, by class:
   336.4 ps in the packer), in both modes.
 * IR drop (passed): static drop 1.58% on VDD and 1.52% on VSS, fed over the
   15 M9 pin shapes of each rail.
-* DRC: not read. The run had checked 29 of its 159 windows of the GDS an
-  hour after it started, and had not finished when this record was written,
-  so the run's verdict and its row in ``runs/signoff.csv`` are not here.
+* DRC (passed): the deck ran on 159 of the die's 792 windows, 45 minutes on
+  8 cores; the run notes 85,625 markers in 18 rules that stock blocks break
+  too, which it does not judge.
+* The run wrote its 14 figures to ``runs/signoff.csv`` (power 110.89 mW,
+  cell area 4,527 um2 without taps, 29,265 timed endpoints).
 Flat timing
 -----------
 
@@ -227,17 +240,26 @@ make check-vt               PASS, top 19.07% SLVT cells (11.10% of area),
                             partition 8.00%
 make check-targets-top      PASS, 20 chains, 6,765 of 6,765 scan flops on
                             them
-make check-scan             partition PASS (4 chains of 981 and 982 flops);
-                            top still shifting when this record was written
-make check-ir-share         not run: it reads the whole run's report
+make check-scan             PASS on both routed netlists: partition 4
+                            chains of 981 and 982 flops, top 20 chains of
+                            981 to 1,692 flops through the partitions, all
+                            327 clock gates passing every edge in shift
+                            (975 s)
+make check-ir-share         PASS, top 1.578% of 2.0%, together 1.901% of
+                            3.0%
 ==========================  ===============================================
 
 Open
 ----
 
 * The 11 violations: the square still holds 22 root buffers of the gated
-  trees (77% full). ``make top-clean`` on this route, or spreading the gated
-  trees' root buffers in the clock-tree stage, is next; then a clean GDS.
+  trees (77% full). ``make top-clean`` ran on this route after sign-off and
+  stopped after its legalization (2 windows, 330 cells moved, mean 0.54 um,
+  fullest squares 75% and 80%, 1,569 nets to route again): its check after
+  global routing found ``bank0_rdata[240]``, an unread bank output bit with
+  no load, with neither wires nor guides, and it wrote no result. That check
+  must pass over nets with no load; then the cleanup, or spreading the gated
+  trees' root buffers in the clock-tree stage, and a clean GDS.
 * ``harq_out_tready`` reaches its 254 port registers through a chain of seven
   buffers; a balanced tree for that enable would give the setup item its
   margin. The hold path from ``sym3_i`` and the removal of ``rst_n`` in shift

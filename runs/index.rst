@@ -270,7 +270,7 @@ macros.
      - -12.9
      - -0.07
      - n/a
-     - 3 shorts, 1 cut spacing (routing); DRC not read
+     - 3 shorts, 1 cut spacing (routing); drc passed on 159 of 792 windows
      - 4,666
 
 The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass` and :doc:`fifth_pass`.

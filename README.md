@@ -24,9 +24,11 @@ one square of the packer, and the finish stage took that database as it is
 (`make top-final TOP_FINAL_FROM=route`). Its whole `signoff` run is open:
 routing and LVS (3 shorts in and next to that square), slack (setup -4.8 ps at SS on
 `harq_out_tready`, hold -0.07 ps at FF, removal in shift mode), slew
-(34 pins at SS). Its DRC and the run's verdict were not yet written when
-this status was; every open item is in `signoff/pending` with its
-reason.
+(34 pins at SS). DRC passed on the 159 windows that the deck drew. The
+run's verdict was SIGNOFF FAIL against the pending list of commit 88981ce,
+whose every other failure was a row under which nothing failed any more;
+those rows are gone, and the four open classes are in `signoff/pending`
+with their reasons. The whole run has not been repeated with the new list.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,8 +45,8 @@ reason.
 | SLVT share | at most 35% per level | partition 8.0% routed (run `first_pass`), top 19.1% routed | `make check-vt`, run `fifth_pass` |
 | Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `fifth_pass` |
 | Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `fifth_pass` |
-| IR drop, static | 1% partition, 2% top, 3% together | partition 0.32% (run `first_pass`); top 1.58% VDD, 1.52% VSS (run `fifth_pass`); the share check waits for the run's report | sign-off; `make check-ir-share` |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing (run `first_pass`); top 6,765 scan flops on its 4 chains, all 20 chains flushed after global route | `make check-scan`, `make check-targets-top`, run `third_pass` |
+| IR drop, static | 1% partition, 2% top, 3% together | partition 0.32% (run `first_pass`); top 1.58% VDD, 1.52% VSS (run `fifth_pass`); together 1.90% | sign-off; `make check-ir-share` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing (run `first_pass`); top 6,765 scan flops on its 4 chains, all 20 chains flushed on the routed netlist | `make check-scan`, `make check-targets-top`, run `fifth_pass` |
 | Flat timing | budgets met across the hierarchy | setup +2.0 ps at SS, hold -2.3 ps at FF (inside the top); 22 budget items fail at SS and 6 at FF | `make flat-timing`, run `fifth_pass` |
 
 The open items, each with its reason, are in `signoff/pending`.
