@@ -471,6 +471,10 @@ proc clean_lift_rules {} {
     if {![clean_signal $net]} {
       continue
     }
+    # A net with one pin, such as an unread bank output bit, has no route
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
     if {[$net getWire] eq "NULL"} {
       incr open
       if {[llength [$net getGuides]] == 0} {
