@@ -284,9 +284,26 @@ of the violating nets in passes that use one thread, and on the top such a
 pass took 53 minutes for one violation (run ``fourth_pass``). The last
 violations are therefore left for local work on the routed database: ``make
 top-clean`` spreads the cells around each cluster of them and routes the
-touched nets again, and writes a result only when routing is clean. ``make
-top-final`` takes that result; with ``TOP_FINAL_FROM=route`` it takes the
-route's own database, violations included.
+touched nets again, and writes a result only when routing is clean.
+
+``make top-eco`` repairs timing and slew on the route stage's database
+(``flow/llr_top/eco.tcl``), timed on a fresh extraction of it at SS and FF.
+It swaps the cells of paths within 10 ps of failing setup to SLVT in place,
+which keeps every route; puts a buffer in front of the pins whose extracted
+slew comes within 20 ps of the 320 ps limit, next to the driver when the
+driver's own pin is among them and at the centre of those pins otherwise;
+resizes for setup without new buffers, and repairs hold with the HB delay
+cells to a margin of 4 ps, keeping 40 ps of setup slack as the resizer
+estimates it. Hold there includes the scan shift mode's removal check from
+``rst_n`` into the reset synchronizer, which the flow's function-mode SDC
+drops. Only new and resized cells are legalized, and the nets whose pins
+changed or moved and the small nets over new cells are routed again. Its
+routing loop also unroutes the nets of every violation that the router
+leaves, the route stage's included, with the small nets next to them, and
+routes them again; the stage writes a result only when routing is clean.
+``make top-final`` takes the ECO's result; with ``TOP_FINAL_FROM=clean`` it
+takes the cleanup's, and with ``TOP_FINAL_FROM=route`` the route's own
+database, violations included.
 
 The finish stage streams the GDS with the routed partition's own GDS
 (``6_final.gds`` of ``llr_carrier``) merged into its four instances. The kit

@@ -1,14 +1,35 @@
-# Timing ECO on the routed top
+# Timing and slew ECO on the routed top
 
-# The ECO reads the route stage's 5_route.odb and .sdc and never writes them,
-# so the route stage's result stays its own. It writes 5_4_eco.odb and .sdc,
-# renamed into place only once routing is clean, and removes both before it
-# starts, so a failed run leaves neither. The finish stage takes 5_4_eco in
-# place of 5_route and lists the eco stamp among its inputs.
-TOP_ECO_SOURCE = 5_route
-TOP_ECO_RESULT = 5_4_eco
+# The ECO reads the route stage's database (5_3_fillcell.odb, of which
+# 5_route.odb is a copy until the finish stage overwrites it) with the
+# route's SDC (5_1_grt.sdc) and never writes them. Its routing loop unroutes
+# the nets of any router violation left, with the small nets next to it, and
+# routes them again: on the routed top of run fifth_pass a trial of it cleared
+# the route's 11 violations with its own changes in two attempts. It writes
+# 5_6_eco.odb and .sdc, renamed into place only once routing is clean, and
+# removes both before it starts, so a failed run leaves neither. The finish
+# stage takes 5_6_eco by default (TOP_FINAL_FROM in mk/flow_top.mk).
+TOP_ECO_SOURCE = 5_3_fillcell
+TOP_ECO_SOURCE_SDC = 5_1_grt
+TOP_ECO_RESULT = 5_6_eco
 TOP_ECO_SDC ?= $(TOP_ROOT)/constraints/llr_top/flow.sdc
 TOP_ECO_FUNCTION_MODE ?= 1
+
+# The shift mode's removal check from rst_n into the reset synchronizer,
+# which the flow SDC drops (see eco.tcl).
+TOP_ECO_SHIFT_REMOVAL ?= 1
+
+# Pins within TOP_ECO_SLEW_MARGIN ps of their slew limit on the extracted
+# parasitics get a buffer of TOP_ECO_SLEW_BUFFER (see eco.tcl).
+TOP_ECO_SLEW_MARGIN ?= 20
+TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
+
+# Hold is repaired to TOP_ECO_HOLD_MARGIN ps, and a hold cell may leave no
+# less than TOP_ECO_HOLD_SETUP_MARGIN ps of setup slack as the resizer
+# estimates it (see eco.tcl). Flat timing read hold inside the top 2.4 ps
+# worse than the top's own sign-off (run fifth_pass).
+TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_HOLD_SETUP_MARGIN ?= 40
 
 # Repair setup past the limit, because rerouted nets come back longer than
 # the resizer estimates them. On the partition the worst setup slack fell from
@@ -23,16 +44,20 @@ TOP_ECO_ROUTE_ATTEMPTS ?= 3
 TOP_ECO_THREADS ?= $(TOP_ROUTE_THREADS)
 
 TOP_ECO_INPUTS = cat $(TOP_STAMPS)/route; \
-	cd $(TOP_RESULTS) && sha256sum $(TOP_ECO_SOURCE).odb $(TOP_ECO_SOURCE).sdc; \
+	cd $(TOP_RESULTS) && sha256sum $(TOP_ECO_SOURCE).odb $(TOP_ECO_SOURCE_SDC).sdc; \
 	$(call top_section,Timing repair|Routing); \
 	cat $(addprefix $(TOP_FLOW)/,eco.tcl route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl) $(TOP_ECO_SDC); \
-	echo "$(TOP_ECO_FUNCTION_MODE) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ECO_ROUTE_ATTEMPTS)" \
+	echo "$(TOP_ECO_FUNCTION_MODE) $(TOP_ECO_SHIFT_REMOVAL) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SLEW_BUFFER)" \
+		"$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_SETUP_MARGIN)" \
+		"$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ECO_ROUTE_ATTEMPTS)" \
 		"threads $(TOP_ECO_THREADS) $(FLOW_DONT_USE) $(FLOW_HOME)"
 
 TOP_ECO_BUILD = rm -f $(TOP_RESULTS)/$(TOP_ECO_RESULT).odb $(TOP_RESULTS)/$(TOP_ECO_RESULT).sdc && \
 	$(TOP_ORFS_TREE) FLOW_THREADS=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
-		RUN_LOG_NAME_STEM=$(TOP_ECO_RESULT) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_RESULT=$(TOP_ECO_RESULT) \
-		ECO_SDC=$(TOP_ECO_SDC) ECO_FUNCTION_MODE=$(TOP_ECO_FUNCTION_MODE) \
+		RUN_LOG_NAME_STEM=$(TOP_ECO_RESULT) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SOURCE_SDC=$(TOP_ECO_SOURCE_SDC) \
+		ECO_RESULT=$(TOP_ECO_RESULT) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_HOLD_SETUP_MARGIN) \
+		ECO_SDC=$(TOP_ECO_SDC) ECO_FUNCTION_MODE=$(TOP_ECO_FUNCTION_MODE) ECO_SHIFT_REMOVAL=$(TOP_ECO_SHIFT_REMOVAL) \
+		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
 		ECO_ROUTE_ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS) && \
 	test -f $(TOP_RESULTS)/$(TOP_ECO_RESULT).odb && test -f $(TOP_RESULTS)/$(TOP_ECO_RESULT).sdc

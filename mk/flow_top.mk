@@ -116,15 +116,18 @@ TOP_CARRIER_GDS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base/6
 TOP_KEEPOUT_CHECK = klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd box=$(TOP_RESULTS)/keepout.box \
 	-r $(TOP_FLOW)/final_keepout.py
 
-# The finish stage takes the cleanup's result (mk/clean.mk), which is the
-# route's own database when the router left no violation: it copies it over
-# 5_route.odb and .sdc, which ORFS's finish step reads. TOP_FINAL_FROM=route
-# takes the route stage's database as it is, with the router's violations,
-# for a GDS and a sign-off run of a layout that the cleanup has not cleared.
-TOP_FINAL_FROM ?= clean
-ifeq ($(filter clean route,$(TOP_FINAL_FROM)),)
-$(error TOP_FINAL_FROM is '$(TOP_FINAL_FROM)'; it must be clean or route)
+# The finish stage takes the ECO's result (mk/eco.mk), which starts from the
+# route stage's database: it copies it over 5_route.odb and .sdc, which
+# ORFS's finish step reads. TOP_FINAL_FROM=clean takes the cleanup's result
+# (mk/clean.mk) without the ECO, and TOP_FINAL_FROM=route the route stage's
+# database as it is, with the router's violations, for a GDS and a sign-off
+# run of a layout that neither has cleared.
+TOP_FINAL_FROM ?= eco
+ifeq ($(filter eco clean route,$(TOP_FINAL_FROM)),)
+$(error TOP_FINAL_FROM is '$(TOP_FINAL_FROM)'; it must be eco, clean or route)
 endif
+TOP_FINAL_TAKE_eco = cp $(TOP_RESULTS)/$(TOP_ECO_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
+	cp $(TOP_RESULTS)/$(TOP_ECO_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
 TOP_FINAL_TAKE_clean = cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
 	cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
 TOP_FINAL_TAKE_route = cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \

@@ -3,7 +3,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Check the settings
-foreach name {ECO_SOURCE ECO_RESULT ECO_SDC ECO_FUNCTION_MODE ECO_SETUP_MARGIN HOLD_SLACK_MARGIN
+foreach name {ECO_SOURCE ECO_SOURCE_SDC ECO_RESULT ECO_SDC ECO_FUNCTION_MODE ECO_SHIFT_REMOVAL ECO_SLEW_MARGIN ECO_SLEW_BUFFER
+              ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN
               CORNERS FILL_CELLS CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_USE_CELLS RCX_RULES
               ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS OPENROAD_EXE NUM_CORES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -17,14 +18,15 @@ file delete $result.odb $result.sdc $result.odb.part $result.sdc.part
 
 # Check the source files
 set source $::env(RESULTS_DIR)/$::env(ECO_SOURCE)
-foreach path [list $source.odb $source.sdc $::env(ECO_SDC) $::env(RCX_RULES)] {
+set source_sdc $::env(RESULTS_DIR)/$::env(ECO_SOURCE_SDC).sdc
+foreach path [list $source.odb $source_sdc $::env(ECO_SDC) $::env(RCX_RULES)] {
   if {![file readable $path]} {
     error "eco: cannot read $path"
   }
 }
 
 # Load the route result
-load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE).sdc
+load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE_SDC).sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 if {[odb::dbBoolProperty_find $block llr_eco_result] ne "NULL"} {
@@ -74,6 +76,23 @@ if {$::env(ECO_FUNCTION_MODE)} {
   set_case_analysis 0 [get_ports test_mode]
   set_false_path -setup -from [get_ports scan_en]
 }
+
+# Check removal from the asynchronous reset as the scan shift mode does
+# The flow SDC drops the hold check from rst_n, which is asynchronous to clk in
+# the function mode. In the shift mode the tester drives rst_n in step with
+# clk at a minimum input delay of 0 from the registers' mean clock arrival,
+# and sign-off checks removal at the two flops of the reset synchronizer,
+# which sit later on the tree than the mean: -15.0 ps at SS and -20.2 ps at
+# FF on the routed top (run fifth_pass). The ECO checks it, so that hold
+# repair delays rst_n into those two flops.
+if {$::env(ECO_SHIFT_REMOVAL)} {
+  unset_path_exceptions -hold -from [get_ports rst_n]
+  set removal [llength [find_timing_paths -path_delay min -from [get_ports rst_n] -group_path_count 10]]
+  if {$removal == 0} {
+    error "eco: no removal path from rst_n once its hold exception is unset"
+  }
+  utl::info FLW 951 "eco: removal from rst_n checked on $removal paths"
+}
 set_propagated_clock [all_clocks]
 
 # Report slack at each corner
@@ -87,6 +106,8 @@ proc eco_report {stage} {
   }
   report_checks -path_delay max -group_path_count 10 -format end -digits 1
   report_checks -path_delay min -group_path_count 10 -format end -digits 1
+  utl::info FLW 952 "eco: $stage, [sta::max_slew_violation_count] pins over their slew limit"
+  report_check_types -max_slew -max_capacitance -violators -digits 1
 }
 eco_report before
 
@@ -213,6 +234,95 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 }
 log_cmd global_route -start_incremental {*}$incremental_args
 
+# Repair slew on the extracted parasitics
+# repair_design judges slew on its own estimate of each net, which leaves out
+# the wire's degradation of the slew at the far pins: on the routed top (run
+# fifth_pass) it found 13 nets, while the extraction put 44 pins over the
+# 320 ps limit at SS (20 at FF), most of them at the far end of an 81-pin net
+# driven by a BUFx16f. Each pin within ECO_SLEW_MARGIN ps of its limit is
+# counted here from the extracted slews at every corner. When the driver's own
+# pin is among them, a buffer next to the driver takes all of the net's
+# loads; otherwise a buffer at the centre of the pins over the threshold
+# takes those pins. The new nets are routed with the others below.
+proc eco_slew_pins {margin} {
+  # Every pin within margin ps of its limit, worst first
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 100000 -digits 3 -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  set rows 0
+  set last_slack ""
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} \
+           $line -> pin limit slew slack]} {
+      incr rows
+      set last_slack $slack
+      if {$slack < $margin} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {$rows == 0} {
+    error "eco: no pin read from the slew report"
+  }
+  if {$rows >= 100000 && $last_slack < $margin} {
+    error "eco: the slew report stops at 100000 pins, all within the margin"
+  }
+  lsort -unique $pins
+}
+
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set slew_buffer [lindex [get_lib_cells */$::env(ECO_SLEW_BUFFER)] 0]
+if {$slew_buffer eq ""} {
+  error "eco: no buffer cell $::env(ECO_SLEW_BUFFER) in the libraries"
+}
+set slew_nets [dict create]
+foreach name [eco_slew_pins $slew_margin] {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  dict lappend slew_nets [get_full_name $net] $name
+}
+set slew_index 0
+dict for {net_name names} $slew_nets {
+  set net [get_nets $net_name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    utl::warn FLW 953 "eco: net $net_name has [llength $drivers] drivers, its slew is left as it is"
+    continue
+  }
+  set driver [get_full_name $drivers]
+  set loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {get_full_name $pin}]
+  if {$driver in $names} {
+    set targets $loads
+    set anchor [list $driver]
+  } else {
+    set targets [lmap name $names {expr {$name in $loads ? $name : [continue]}}]
+    set anchor $targets
+  }
+  if {[llength $targets] == 0} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach name $anchor {
+    set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set microns [$block getDbUnitsPerMicron]
+  set x [expr {$x / [llength $anchor] / $microns}]
+  set y [expr {$y / [llength $anchor] / $microns}]
+  incr slew_index
+  insert_buffer -buffer_cell $slew_buffer -net $net_name -load_pins [get_pins $targets] \
+    -location [list $x $y] -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
+  utl::info FLW 954 [format "eco: net %s, %d of %d loads behind buffer eco_slew_%d at (%.1f, %.1f)%s" \
+    $net_name [llength $targets] [llength $loads] $slew_index $x $y \
+    [expr {$driver in $names ? ", next to its driver" : ""}]]
+}
+utl::info FLW 955 "eco: [dict size $slew_nets] nets with pins within $slew_margin ps of their slew limit, $slew_index buffers inserted"
+
 # Repair setup without buffers
 # The resizer judges buffering and buffer removal on the global router's
 # route of a net, and the router keeps none for a net that is routed in
@@ -222,13 +332,19 @@ log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
 
 # Repair hold with the hold cells
 # HB1xp67 to HB4xp67 are barred with every *xp* cell by the shared list and
-# are freed for this repair only, as in the tree stage.
+# are freed for this repair only, as in the tree stage. The margins are the
+# ECO's own. With the flow's 10 ps of hold margin and 10 ps of setup margin,
+# a trial of this stage on the routed top of run fifth_pass inserted 98 hold
+# cells, and two HB4xp67 that it put on the load enable of the combiner's
+# output registers (7 and 13 loads) came back from routing with 94 to 182 ps
+# of slew and left setup at -56.2 ps on 7 endpoints. The resizer times the
+# new nets without wires, so the setup margin of this repair is larger.
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[llength $hold_cells] == 0} {
   error "eco: no HB*xp67 hold cells in the libraries"
 }
 unset_dont_use $hold_cells
-log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+log_cmd repair_timing -hold -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Legalize only new and resized cells
 set locked {}
@@ -390,6 +506,10 @@ proc eco_lift_rules {} {
   set open 0
   foreach net [[ord::get_db_block] getNets] {
     if {![eco_signal $net]} {
+      continue
+    }
+    # A net with one pin, such as an unread bank output bit, has no route
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
     if {[$net getWire] eq "NULL"} {
@@ -554,8 +674,10 @@ eco_report after
 # Mark and write the result
 # Each file is written under a temporary name and renamed, so that an
 # interrupted run leaves no result that the finish stage could take.
+# The SDC is the source's own, as the cleanup's is: the ECO changes no
+# constraint, and the finish stage then reads the route stage's SDC.
 odb::dbBoolProperty_create $block llr_eco_result 1
-write_sdc -no_timestamp $result.sdc.part
+file copy -force $source_sdc $result.sdc.part
 write_db $result.odb.part
 file rename -force $result.sdc.part $result.sdc
 file rename -force $result.odb.part $result.odb

@@ -78,11 +78,10 @@ project's target checks.
 | `make top-place` | the top through detailed placement, after the partition's abstract |
 | `make top-grt` | the top through clock tree and global routing, from the routed partition's views |
 | `make top-route` | the top through detailed routing (six passes, 12 threads) |
-| `make top-final` | the top through GDS from the cleanup's result; `TOP_FINAL_FROM=route` takes the route's own database, violations included |
 | `make top-clean` | local spreading and rerouting around the routed top's last router violations; writes a result only at 0 violations |
-| `make top-eco` | a timing repair of the routed top with local rerouting; not yet taken by `make top-final` |
+| `make top-eco` | timing, slew and hold repair of the routed top with local rerouting, which also takes on the route's own violations; writes a result only at 0 violations |
+| `make top-final` | the top through GDS from the ECO's result; `TOP_FINAL_FROM=clean` takes the cleanup's, `TOP_FINAL_FROM=route` the route's own database, violations included |
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
-| `make top-image-final` | a picture of the top's GDS (M3 to M9) |
 | `make top-image-final` | a picture of the top's GDS (M3 to M9) |
 | `make flat-timing` | flat timing of both levels at SS and FF from their final netlists and SPEF |
 | `make checks` | the project's own checks (four-state, scan, targets, Vt) |
