@@ -292,9 +292,12 @@ It swaps the cells of paths within 10 ps of failing setup to SLVT in place,
 which keeps every route; puts a buffer in front of the pins whose extracted
 slew comes within 20 ps of the 320 ps limit, next to the driver when the
 driver's own pin is among them and at the centre of those pins otherwise;
-resizes for setup without new buffers, and repairs hold with the HB delay
-cells to a margin of 4 ps, keeping 40 ps of setup slack as the resizer
-estimates it. Hold there includes the scan shift mode's removal check from
+resizes for setup without new buffers, and gives each endpoint under 4 ps
+of hold slack an HB delay cell of its own in front of its pin, the smallest
+that brings it to 4 ps, while the endpoint keeps at least 40 ps of setup
+slack. (The resizer's own hold repair put a delay cell on the load enable of
+the combiner's output registers, shared by setup-critical paths, and left
+setup at -61 ps once routed.) Hold there includes the scan shift mode's removal check from
 ``rst_n`` into the reset synchronizer, which the flow's function-mode SDC
 drops. Only new and resized cells are legalized, and the nets whose pins
 changed or moved and the small nets over new cells are routed again. Its

@@ -24,10 +24,10 @@ TOP_ECO_SHIFT_REMOVAL ?= 1
 TOP_ECO_SLEW_MARGIN ?= 20
 TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 
-# Hold is repaired to TOP_ECO_HOLD_MARGIN ps, and a hold cell may leave no
-# less than TOP_ECO_HOLD_SETUP_MARGIN ps of setup slack as the resizer
-# estimates it (see eco.tcl). Flat timing read hold inside the top 2.4 ps
-# worse than the top's own sign-off (run fifth_pass).
+# Each endpoint under TOP_ECO_HOLD_MARGIN ps of hold slack gets a delay cell
+# of its own while its setup slack is at least TOP_ECO_HOLD_SETUP_MARGIN ps
+# (see eco.tcl). Flat timing read hold inside the top 2.4 ps worse than the
+# top's own sign-off (run fifth_pass).
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_HOLD_SETUP_MARGIN ?= 40
 

@@ -234,6 +234,20 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 }
 log_cmd global_route -start_incremental {*}$incremental_args
 
+# The new cell that drives a pin; insert_buffer appends a number to the name
+# that it is given.
+proc eco_new_driver {pin master} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    error "eco: [get_full_name $pin] has [llength $drivers] drivers after insert_buffer"
+  }
+  set cell [get_cells -of_objects $drivers]
+  if {[get_property $cell ref_name] ne $master} {
+    error "eco: [get_full_name $pin] is driven by [get_full_name $cell], not by a new $master"
+  }
+  get_full_name $cell
+}
+
 # Repair slew on the extracted parasitics
 # repair_design judges slew on its own estimate of each net, which leaves out
 # the wire's degradation of the slew at the far pins: on the routed top (run
@@ -317,8 +331,9 @@ dict for {net_name names} $slew_nets {
   incr slew_index
   insert_buffer -buffer_cell $slew_buffer -net $net_name -load_pins [get_pins $targets] \
     -location [list $x $y] -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
-  utl::info FLW 954 [format "eco: net %s, %d of %d loads behind buffer eco_slew_%d at (%.1f, %.1f)%s" \
-    $net_name [llength $targets] [llength $loads] $slew_index $x $y \
+  set buffer [eco_new_driver [get_pins [lindex $targets 0]] [get_name $slew_buffer]]
+  utl::info FLW 954 [format "eco: net %s, %d of %d loads behind buffer %s at (%.1f, %.1f)%s" \
+    $net_name [llength $targets] [llength $loads] $buffer $x $y \
     [expr {$driver in $names ? ", next to its driver" : ""}]]
 }
 utl::info FLW 955 "eco: [dict size $slew_nets] nets with pins within $slew_margin ps of their slew limit, $slew_index buffers inserted"
@@ -330,21 +345,95 @@ utl::info FLW 955 "eco: [dict size $slew_nets] nets with pins within $slew_margi
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -verbose
 
-# Repair hold with the hold cells
-# HB1xp67 to HB4xp67 are barred with every *xp* cell by the shared list and
-# are freed for this repair only, as in the tree stage. The margins are the
-# ECO's own. With the flow's 10 ps of hold margin and 10 ps of setup margin,
-# a trial of this stage on the routed top of run fifth_pass inserted 98 hold
-# cells, and two HB4xp67 that it put on the load enable of the combiner's
-# output registers (7 and 13 loads) came back from routing with 94 to 182 ps
-# of slew and left setup at -56.2 ps on 7 endpoints. The resizer times the
-# new nets without wires, so the setup margin of this repair is larger.
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[llength $hold_cells] == 0} {
-  error "eco: no HB*xp67 hold cells in the libraries"
+# Repair hold at each endpoint
+# The resizer's hold repair puts a delay cell where one serves the most
+# endpoints, and times its new nets without wires. On the routed top of run
+# fifth_pass it put an HB4xp67 on the load enable of the combiner's output
+# registers, in front of 7 loads: back from routing, the cell had 185 ps of
+# slew and 207 ps of delay at SS, and 7 endpoints missed setup by 54 to 61 ps,
+# both with a hold margin of 10 ps and with 4 ps and 40 ps of setup margin.
+# Here each endpoint whose hold slack is under ECO_HOLD_MARGIN ps at some
+# corner gets a delay cell of its own in front of its pin, next to it, which
+# drives that pin only, and only while the endpoint's setup slack is at least
+# ECO_HOLD_SETUP_MARGIN ps. The smallest of HB1xp67 to HB4xp67 that brings
+# the endpoint to the margin is kept; where HB4xp67 is not enough, a later
+# round puts a second cell in front of the first. HB cells are barred with
+# every *xp* cell by the shared list and are freed for this repair only.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+set hold_masters {}
+foreach size {1 2 3 4} {
+  set cell [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_R] 0]
+  if {$cell eq ""} {
+    error "eco: no HB${size}xp67_ASAP7_75t_R in the libraries"
+  }
+  lappend hold_masters [get_name $cell]
 }
-unset_dont_use $hold_cells
-log_cmd repair_timing -hold -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
+proc eco_endpoint_slack {pin min_max} {
+  set ends [find_timing_paths -path_delay $min_max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e30
+  }
+  sta::time_sta_ui [[lindex $ends 0] slack]
+}
+
+set hold_index 0
+set hold_skipped [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set endpoints [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [lindex [[$path_end path] pins] 0]
+    dict set endpoints [get_full_name $pin] $pin
+  }
+  # The path ends of the search above are gone once timing is queried again
+  set count 0
+  dict for {name pin} $endpoints {
+    if {[dict exists $hold_skipped $name]} {
+      continue
+    }
+    if {[$pin is_top_level_port]} {
+      dict set hold_skipped $name "a port"
+      continue
+    }
+    set setup [eco_endpoint_slack $pin max]
+    if {$setup < $hold_setup_margin} {
+      dict set hold_skipped $name [format "setup slack %.1f ps" $setup]
+      continue
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    incr hold_index
+    set buffer eco_hold_$hold_index
+    insert_buffer -buffer_cell [lindex $hold_masters 0] -load_pins $pin -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    set buffer [eco_new_driver $pin [lindex $hold_masters 0]]
+    foreach master $hold_masters {
+      if {$master ne [lindex $hold_masters 0]} {
+        replace_cell $buffer $master
+      }
+      set slack [eco_endpoint_slack $pin min]
+      if {$slack >= $hold_margin} {
+        break
+      }
+    }
+    utl::info FLW 956 [format "eco: round %d, %s in front of %s, hold slack %.1f ps, setup slack %.1f ps before it" \
+      $round $master $name $slack $setup]
+    incr count
+  }
+  utl::info FLW 957 "eco: round $round, [dict size $endpoints] endpoints under $hold_margin ps of hold slack, $count delay cells inserted"
+  if {$count == 0} {
+    break
+  }
+}
+dict for {name reason} $hold_skipped {
+  utl::warn FLW 958 "eco: hold at $name left as it is: $reason"
+}
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 
 # Legalize only new and resized cells
 set locked {}
