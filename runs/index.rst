@@ -272,5 +272,25 @@ macros.
      - n/a
      - 3 shorts, 1 cut spacing (routing); drc passed on 159 of 792 windows
      - 4,666
+   * - sixth_pass
+     - llr_top
+     - ECO of commit 8e1be9b, sign-off
+     - 1
+     - -60.5
+     - -388.9
+     - +2.7
+     - n/a
+     - 0 router violations; routing, LVS and DRC passed
+     - 4,531
+   * - sixth_pass
+     - llr_top
+     - ECO of commit e782e48, sign-off
+     - 1
+     - +9.6
+     - 0
+     - +2.8
+     - n/a
+     - 0 router violations; routing, LVS and DRC passed; SIGNOFF PASS
+     - 4,531
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass` and :doc:`fifth_pass`.
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass` and :doc:`sixth_pass`.

@@ -8,46 +8,48 @@ refinement, and compute six max-log LLRs per symbol. The top `llr_top` parses
 the in-band configuration, packs the LLRs into a two-bank window buffer and
 combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 
-![routed top, M3 to M9](runs/fifth_pass/llr_top_routed.png)
+![routed top, M3 to M9](runs/sixth_pass/llr_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the specification's
-section on the freeze). `llr_carrier` is routed and gives SIGNOFF PASS in a
-whole `signoff` run on its layout (run `first_pass`, `runs/first_pass.rst`,
-layout from commit 14362bd). `llr_top` is routed and has a GDS (run
-`fifth_pass`, `runs/fifth_pass.rst`, flow of commit 88981ce on the
-placement of run `third_pass`). The route stage left 11 router violations in
-one square of the packer, and the finish stage took that database as it is
-(`make top-final TOP_FINAL_FROM=route`). Its whole `signoff` run is open:
-routing and LVS (3 shorts in and next to that square), slack (setup -4.8 ps at SS on
-`harq_out_tready`, hold -0.07 ps at FF, removal in shift mode), slew
-(34 pins at SS). DRC passed on the 159 windows that the deck drew. The
-run's verdict was SIGNOFF FAIL against the pending list of commit 88981ce,
-whose every other failure was a row under which nothing failed any more;
-those rows are gone, and the four open classes are in `signoff/pending`
-with their reasons. The whole run has not been repeated with the new list.
+Both levels give SIGNOFF PASS in a whole `signoff` run on their layouts. The
+design is not done: the project's own flat timing across the
+hierarchy is still open. The RTL is frozen (see the specification's section
+on the freeze). `llr_carrier`: run `first_pass` (`runs/first_pass.rst`,
+layout from commit 14362bd). `llr_top`: run `sixth_pass`
+(`runs/sixth_pass.rst`): the route of run `fifth_pass` (flow of commit
+88981ce on the placement of run `third_pass`) through `make top-eco` and
+`make top-final` of commit e782e48. The ECO cleared the route's 11 router
+violations and the slew, hold and removal misses, and `signoff` passed on
+every check with setup +9.6 ps at SS and hold +2.8 ps at FF.
+
+Open, in `signoff/pending` with their reasons: flat timing reads hold at
+-2.1 ps inside the top (an input-port path that the ECO saw at +4.4 ps with
+the top alone), and the partition budgets fail where the top's side of a
+port takes more than its share while the partition's side has the room;
+the minimum budget of 0 on `llr_*` and `sym_ready`; the ECO's and the
+cleanup's limits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition, setup at SS with 5% OCV | 889 ps | +1.0 ps, routed, sign-off | run `first_pass` |
 | Hold, partition, at FF | met | +8.0 ps, routed, sign-off | run `first_pass` |
-| Clock, top, setup at SS | 889 ps | -4.8 ps routed, sign-off (7 endpoints); flat across both levels +2.0 ps | run `fifth_pass` |
-| Hold, top, at FF | met | -0.07 ps routed, sign-off (1 endpoint); flat -2.3 ps inside the top | run `fifth_pass` |
+| Clock, top, setup at SS | 889 ps | +9.6 ps routed, sign-off; flat across both levels +2.0 ps (inside a partition) | run `sixth_pass` |
+| Hold, top, at FF | met | +2.8 ps routed, sign-off (both modes; removal in shift mode +6.4 ps); flat -2.1 ps inside the top | run `sixth_pass` |
 | Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | run `first_pass`, sign-off |
 | Top cells | at most 30,000 | 22,679 synthesized; 31,544 instances after global route, taps, tree and buffers included | synthesis report, run `fifth_pass` |
 | Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `first_pass` |
 | Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | run `first_pass` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
-| SLVT share | at most 35% per level | partition 8.0% routed (run `first_pass`), top 19.1% routed | `make check-vt`, run `fifth_pass` |
-| Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `fifth_pass` |
-| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `fifth_pass` |
-| IR drop, static | 1% partition, 2% top, 3% together | partition 0.32% (run `first_pass`); top 1.58% VDD, 1.52% VSS (run `fifth_pass`); together 1.90% | sign-off; `make check-ir-share` |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing (run `first_pass`); top 6,765 scan flops on its 4 chains, all 20 chains flushed on the routed netlist | `make check-scan`, `make check-targets-top`, run `fifth_pass` |
-| Flat timing | budgets met across the hierarchy | setup +2.0 ps at SS, hold -2.3 ps at FF (inside the top); 22 budget items fail at SS and 6 at FF | `make flat-timing`, run `fifth_pass` |
+| SLVT share | at most 35% per level | partition 8.0% routed (run `first_pass`), top 19.05% routed | `make check-vt`, run `sixth_pass` |
+| Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `sixth_pass` |
+| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `sixth_pass` |
+| IR drop, static | 1% partition, 2% top, 3% together | partition 0.32% (run `first_pass`); top 1.58% VDD, 1.52% VSS (run `sixth_pass`); together 1.90% | sign-off; `make check-ir-share` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing (run `first_pass`); top 6,765 scan flops on its 4 chains, all 20 chains flushed on the routed netlist | `make check-scan`, `make check-targets-top`, run `sixth_pass` |
+| Flat timing | budgets met across the hierarchy | setup +2.0 ps at SS, hold -2.1 ps at FF (inside the top); 30 budget items fail at SS and 6 at FF | `make flat-timing`, run `sixth_pass` |
 
 The open items, each with its reason, are in `signoff/pending`.
 
