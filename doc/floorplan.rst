@@ -343,106 +343,100 @@ while the built tree clocks it a whole insertion delay earlier.
 Partition port budgets
 ----------------------
 
-Every partition port is registered on both sides of the boundary. A budget is
-the part of the cycle that the top takes outside the partition pin, counted
-from the mean clock arrival, as the worst of the four positions:
+Every partition port is registered on both sides of the boundary. A budget
+splits the path between the two registers at the partition pin, with times
+counted from the mean clock arrival at the registers of each level. The
+budgets hold for all four partition positions, so each figure below is the
+worst of the four instances.
 
-* An input budget is the top register's clock-to-output, its buffer and the
-  wire to the pin, plus 30 ps.
-* An output budget is the wire from the pin, a buffer and the top register's
-  setup, plus 30 ps.
+* The maximum B of an input is the latest time after the mean arrival at which
+  the top may deliver the pin. The partition's side must be captured within
+  T - U - B, where T is the 889 ps period and U the 27 ps setup uncertainty.
+* The maximum B of an output is the top's side, from the pin to the top
+  register's setup. The partition must deliver the pin by T - U - B.
+* The minimum m of an input is the earliest time after the mean arrival at
+  which the top may change the pin, and the partition's capture registers must
+  not need the old value past it.
+* The minimum m of an output moves the hold split to 8 ps - m. The partition
+  must hold the pin until then, and the top's capture registers must not need
+  it later.
 
-The 30 ps allow for a port register that lies up to 30 ps from the mean clock
-arrival, which is sign-off's window on ASAP7. The wire length L is the
-Manhattan distance from the farthest pin of the group to the far edge of the
-fence that holds the top register, on the side of the register's other end,
-with half the spine height (29.6 um) for the run across the spine. The test
-ports run straight to the top's south pins through a port buffer, so their
-budgets also carry the top's own 360 ps for those ports.
+The first budgets were estimated from wire lengths on the floorplan. They are
+now derived from flat timing of the routed levels (run ``sixth_pass``: the
+routed partition of run ``first_pass`` and the top after the ECO of commit
+e782e48, ``make flat-timing``), which measures both sides of every boundary
+path at the crossing pin. The top's side took up to 218 ps against budgets of
+140 to 180 ps, while the partition's side used at most 255 ps of its 682 to
+722 ps. Each maximum is therefore the top's measured share at SS plus at least
+60 ps of room for the ECO and a new placement, rounded up to 10 ps. The
+partition keeps the rest, which still leaves it more than 350 ps.
 
-Delays are from OpenSTA at SS in LVT with the 5% late derate: the SDFHx1
-clock-to-output into a BUFx4 is 84 ps with no wire, its setup is 28 ps, and
-the buffer is taken as 32 ps. The wire term is the added delay of an M5 wire
-of length L (the platform's setRC.tcl figures) between the BUFx4 and the next
-pin: 7.5 ps at 30 um, 18.6 at 60, 35.4 at 100, 60.4 at 150 and 91.4 at 200,
-interpolated between these points and extended past 200 um along the last
-segment.
+Setup, SS, in ps:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 8 8 8 8 8 8
+==================  ==========  ===============  ==========  =============
+Ports               Top side    Partition side   Budget B    Partition
+                    measured    measured                     limit T-U-B
+==================  ==========  ===============  ==========  =============
+``sym_*`` in        165.7       217.4            230         632
+``cfg_valid`` in    160.8       205.6            230         632
+``cfg_codes`` in    167.7       218.9            230         632
+``cfg_retx`` in     167.4       214.9            230         632
+``cfg_scale`` in    150.3       209.0            230         632
+``cfg_clip`` in     148.1       206.8            230         632
+``cfg_grant`` in    218.2       212.1            280         582
+``rst_n`` in        183.1       194.5            250         612
+``scan_*`` in       540.0       229.6            540         322
+``sym_ready`` out   96.1        154.7            160         702
+``llr_*`` out       183.4       255.2            250         612
+``scan_out`` out    464.8       217.4            540         322
+==================  ==========  ===============  ==========  =============
 
-   * - Ports
-     - Top register and its fence
-     - L c0 (um)
-     - L c1 (um)
-     - L c2 (um)
-     - L c3 (um)
-     - Wire (ps)
-     - Budget (ps)
-   * - ``sym_*``, ``cfg_*`` in
-     - parser (spine_west) for 0 and 1, symbol stage (spine_symbol) for 2 and 3
-     - 66.4
-     - 66.4
-     - 73.8
-     - 73.8
-     - 24.4
-     - 140
-   * - ``cfg_grant`` in
-     - grant stage (spine_west) for 0 and 1, bank control (east_column) for 2 and 3
-     - 155.9
-     - 155.9
-     - 150.7
-     - 150.7
-     - 64.1
-     - 180
-   * - ``rst_n`` in
-     - reset stage, in spine_west for 0 and 1 and in spine_symbol for 2 and 3
-     - 114.8
-     - 114.8
-     - 114.8
-     - 114.8
-     - 42.8
-     - 160
-   * - ``scan_in``, ``scan_en``, ``test_mode`` in
-     - south pin and its port buffer
-     - 236.5
-     - 177.4
-     - 236.5
-     - 177.4
-     - 114.0
-     - 540
-   * - ``sym_ready`` out
-     - parser (spine_west) for 0 and 1, credit stage (spine_symbol) for 2 and 3
-     - 66.4
-     - 66.4
-     - 73.8
-     - 73.8
-     - 24.4
-     - 120
-   * - ``llr_*`` out
-     - LLR stage, in spine_symbol for 0 and 1 and in spine_packer for 2 and 3
-     - 115.3
-     - 115.3
-     - 93.4
-     - 93.4
-     - 43.1
-     - 140
-   * - ``scan_out`` out
-     - port buffer and south pin
-     - 236.5
-     - 177.4
-     - 236.5
-     - 177.4
-     - 114.0
-     - 540
+The scan ports run straight to the top's south pins through a port buffer, so
+their budgets carry the top's own 360 ps for those ports. In scan shift every
+partition port gets 4 ns of the 10 ns period, as the top's own ports do.
+
+The hold margins below were measured with every minimum at 0. A margin is the
+time by which that side clears the split, so a negative top margin on an
+output means that the top's capture register needs the pin held past the
+mean arrival plus 8 ps.
+
+Hold, margins at m = 0, in ps:
+
+==================  ========  ============  ========  ============  ========
+Ports               Top SS    Partition SS  Top FF    Partition FF  Minimum
+                                                                    m
+==================  ========  ============  ========  ============  ========
+``sym_*`` in        45.7      79.3          18.2      22.6          0
+``cfg_valid`` in    55.7      96.4          27.3      31.1          0
+``cfg_codes`` in    66.7      97.7          30.3      32.1          0
+``cfg_retx`` in     68.8      96.0          33.9      32.0          0
+``cfg_scale`` in    62.8      90.8          27.6      28.4          0
+``cfg_clip`` in     61.6      75.9          27.6      21.8          0
+``cfg_grant`` in    51.0      84.7          21.8      22.6          0
+``rst_n`` in        79.5      89.9          37.7      26.1          0
+``scan_*`` in       44.7      69.7          25.0      25.8          0
+``sym_ready`` out   -2.1      72.4          -4.0      33.0          -50
+``llr_*`` out       -45.0     60.1          -29.8     28.0          -50
+``scan_out`` out    94.3      44.2          61.1      15.1          0
+==================  ========  ============  ========  ============  ========
+
+On the inputs both sides clear the split at 0 by 18 ps or more at FF, so the
+minimum stays 0 and the margins are shared about evenly. On ``llr_*`` and
+``sym_ready`` the top's capture registers need the pin held past the split:
+they may be clocked up to 30 ps after the partition's mean arrival (the skew
+window at port registers) and need up to 15 ps of hold time at SS, and the
+wire from the pin adds almost no delay. The worst top margin, -45.0 ps at SS,
+also exceeds the partition's FF margin of 28.0 ps, so no split at 0 or below
+could pass both levels as they were routed. The minimum of -50 ps gives the
+top its 45 ps and 5 ps of room, and the partition must hold these outputs
+until 58 ps after its mean arrival. The partition's flow repairs hold against
+that minimum at FF, on outputs that keep more than 350 ps of setup room.
 
 The budgets are in ``constraints/llr_carrier/budgets.tcl`` as ``{min max}``
-pairs. The minimum is 0 for every port, so each partition meets hold with no
-help from the top wire. In scan shift every partition port gets 4 ns of the
-10 ns period, as the top's own ports do. ``make top-report`` measures the
-top's side of every port group on the placed top and prints it beside its
-budget.
+pairs, and ``signoff/llr_carrier.toml`` holds the partition's sign-off to the
+same figures. ``make top-report`` measures the top's side of every port group
+on the placed top and prints it beside its budget, and ``make flat-timing``
+compares both sides with the budgets on the routed levels.
 
 Floorplan checks
 ----------------

@@ -27,29 +27,29 @@ load_ff = 4
 [[timing.port]]
 name = "sym_*"
 modes = ["func"]
-input_ns = [0.0, 0.140]
-output_ns = [0.0, 0.120]
+input_ns = [0.0, 0.230]
+output_ns = [-0.050, 0.160]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.140]
+input_ns = [0.0, 0.230]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "llr_*"
 modes = ["func"]
-output_ns = [0.0, 0.140]
+output_ns = [-0.050, 0.250]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.160]
+input_ns = [0.0, 0.250]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -1,30 +1,37 @@
 # Partition port budgets
 
-# Derived in doc/floorplan.rst from the top floorplan, as the worst of the four
-# partition positions. An input budget is the top register's clock-to-output,
-# its buffer and the wire to the partition pin; an output budget is the wire, a
-# buffer and the top register's setup. Both add 30 ps because a port register
-# may lie that far from the mean clock arrival. The test ports run straight to
-# the top's south pins, so they also carry the top's own 360 ps port budget.
-# Values are {min max} in ps, counted from the mean clock arrival.
+# Derived in doc/floorplan.rst from the flat timing of the routed top and the
+# routed partition (run sixth_pass), as the worst of the four partition
+# positions. A maximum is the top's side of the port, counted from the mean
+# clock arrival: the top's measured share at SS plus at least 60 ps of room,
+# rounded up to 10 ps. The partition keeps the rest of the cycle, where its own
+# side measured 450 ps or more below its limit. A minimum is the split for
+# hold: on an input, the top guarantees that the pin changes no earlier than
+# the minimum after the mean arrival; on an output, the partition holds the pin
+# until the hold uncertainty less the minimum. The top's registers that capture
+# partition outputs may be clocked up to 30 ps after the partition's mean
+# arrival and need up to 15 ps of hold at SS, so outputs get -50 ps. The test
+# ports run straight to the top's south pins, so they also carry the top's own
+# 360 ps port budget. Values are {min max} in ps, counted from the mean clock
+# arrival.
 
 set input_budget {
-    sym_*       {0 140}
-    cfg_valid   {0 140}
-    cfg_codes*  {0 140}
-    cfg_retx    {0 140}
-    cfg_scale*  {0 140}
-    cfg_clip*   {0 140}
-    cfg_grant   {0 180}
-    rst_n       {0 160}
+    sym_*       {0 230}
+    cfg_valid   {0 230}
+    cfg_codes*  {0 230}
+    cfg_retx    {0 230}
+    cfg_scale*  {0 230}
+    cfg_clip*   {0 230}
+    cfg_grant   {0 280}
+    rst_n       {0 250}
     scan_in*    {0 540}
     scan_en     {0 540}
     test_mode   {0 540}
 }
 
 set output_budget {
-    sym_ready   {0 120}
-    llr_*       {0 140}
+    sym_ready   {-50 160}
+    llr_*       {-50 250}
     scan_out*   {0 540}
 }
 
