@@ -115,8 +115,9 @@ M8, M9                 the top's supply grid, continuous
 
 The rows one row beyond its north and south edges are cut as well, because
 their outer rail would lie half inside the square. For chip integration, the
-top's LEF leaves M1 to M5 open over the square from (171.936, 92.610) to
-(219.996, 140.670) um.
+top's LEF abstract (``make views``) carries the whole square from
+(171.936, 92.610) to (219.996, 140.670) um, halo included, as an obstruction
+on each of M1 to M5, so that no chip-level wire crosses it on those layers.
 
 Spine and fences
 ----------------

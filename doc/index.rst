@@ -12,3 +12,4 @@ Ubrique-LLR
    verification
    design_review
    integration
+   pins

@@ -86,5 +86,7 @@ project's target checks.
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
 | `make top-image-final` | a picture of the top's GDS (M3 to M9) |
 | `make flat-timing` | flat timing of both levels at SS and FF from their final netlists and SPEF |
+| `make views` | the hand-off views of both levels in `build/views`, from their final databases as they stand: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode and `notes.txt`; `make views-selftest` runs each check on a bad input |
+| `make pin-table` | `doc/pins.rst`, the top's pin definition, from its routed database |
 | `make checks` | the project's own checks (four-state, scan, targets, Vt) |
 | `make model` | the protocol models |
