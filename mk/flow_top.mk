@@ -44,7 +44,7 @@ TOP_FLOORPLAN_INPUTS = cat $(TOP_STAMPS)/synth $(TOP_STAMPS)/abstract; \
 	$(call top_section,Macros and their views|Constraints|Floorplan|Timing repair); \
 	cat $(addprefix $(TOP_FLOW)/,geometry.tcl die.tcl pins.tcl scan_swap.tcl macros.tcl keepout.tcl regions.tcl fences.tcl pdn.tcl pdn_open.tcl layer_rc.tcl)
 TOP_PLACE_INPUTS = cat $(TOP_STAMPS)/floorplan; $(call top_section,Placement); \
-	cat $(addprefix $(TOP_FLOW)/,global_place_before.tcl global_place_after.tcl scan_stitch.tcl adopt.tcl \
+	cat $(addprefix $(TOP_FLOW)/,global_place_before.tcl global_place_after.tcl packer_order.tcl scan_stitch.tcl adopt.tcl \
 	place_repair.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc
 TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
 	cat $(addprefix $(TOP_FLOW)/,cts_before.tcl cts_after.tcl cts_spread.tcl cts_legalize.tcl cts_report.tcl fences.tcl) \
@@ -52,7 +52,7 @@ TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
 	$(TOP_CARRIER_VIEWS)/llr_carrier_slow_port_arrival.txt $(TOP_CARRIER_VIEWS)/llr_carrier_fast_port_arrival.txt
 TOP_GRT_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
 	cat $(addprefix $(TOP_FLOW)/,route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl)
-TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_END_ITERATION)"
+TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_END_ITERATION) $(TOP_ROUTE_ARGS)"
 TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/$(TOP_FINAL_FROM); echo "from $(TOP_FINAL_FROM)"; $(call top_section,Finish); \
 	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \
 	sha256sum $(TOP_CARRIER_GDS)
@@ -105,9 +105,14 @@ TOP_ROUTE_THREADS = 12
 # square of 3 x 5 um (run fourth_pass). The stage input still reads
 # "passes", as when the value was first set.
 TOP_ROUTE_END_ITERATION = 5
+
+# Write the router's violations after every pass, so that a run's record can
+# say where each pass left them. The flow's own arguments are repeated,
+# since DETAILED_ROUTE_ARGS replaces them.
+TOP_ROUTE_ARGS = -droute_end_iter $(TOP_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 top-route: top-grt
 	$(call top_run,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_TREE) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
-		DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+		DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) DETAILED_ROUTE_ARGS='$(TOP_ROUTE_ARGS)' \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb)
 
 # The GDS merges the routed partition's GDS, and KLayout then checks that no
@@ -228,6 +233,17 @@ top-image: top-place
 		$(TOP_CHECK) $(TOP_FLOW)/image_boxes.tcl
 	klayout -zz -rd boxes=$(TOP_WORK)/llr_top_place.boxes -rd gds=$(TOP_WORK)/llr_top_place_boxes.gds \
 		-rd png=$(TOP_WORK)/llr_top_place.png -r $(TOP_FLOW)/image.py
+
+# Close-up of the packer fence after the clock tree
+# TOP_IMAGE_PACKER_DB names another database, for instance an earlier run's.
+TOP_IMAGE_PACKER_DB ?= $(TOP_RESULTS)/4_cts.odb
+TOP_IMAGE_PACKER = $(TOP_WORK)/llr_top_packer
+.PHONY: top-image-packer
+top-image-packer:
+	IMAGE_DB=$(TOP_IMAGE_PACKER_DB) IMAGE_BOXES=$(TOP_IMAGE_PACKER).boxes TOP_FLOW=$(TOP_FLOW) \
+		$(TOP_CHECK) $(TOP_FLOW)/image_packer_boxes.tcl
+	klayout -zz -rd boxes=$(TOP_IMAGE_PACKER).boxes -rd gds=$(TOP_IMAGE_PACKER).gds \
+		-rd png=$(TOP_IMAGE_PACKER).png -rd scheme=packer -r $(TOP_FLOW)/image.py
 
 # Picture of the routed top, from its GDS
 .PHONY: top-image-final

@@ -181,14 +181,17 @@ proc llr_mean_arrival {pins side} {
 # moves the mean of the two corners' gaps toward zero, by one more buffer at
 # the head of the branch or between the port buffer and the register tree. A
 # step moves the slow gap by about 23 ps and the fast one by about 13 ps.
-# The target is the partition's port registers' arrival (port_arrival.tcl),
-# not the view's max_clock_tree_path: that is the latest of all the
-# partition's registers and put the top's registers 50 ps late in run
-# first_pass.
+# The target is the mean arrival over all the partition's registers
+# (port_arrival.tcl), so that both levels' means agree and flat timing counts
+# port budgets from the same point as each level alone. Lined up with the
+# port registers instead, the top's registers ran 8.2 ps after the
+# partitions' mean at FF (run sixth_pass), and flat timing read input-port
+# hold 6 ps worse than the top alone. The view's max_clock_tree_path is the
+# latest register and put the top's registers 50 ps late (run first_pass).
 set_propagated_clock [all_clocks]
 set insertion [dict create \
-  max [llr_carrier_port_arrival slow] \
-  min [llr_carrier_port_arrival fast]]
+  max [llr_carrier_port_arrival slow all] \
+  min [llr_carrier_port_arrival fast all]]
 set registers [llr_register_clocks]
 set partition_clocks [get_pins u_carrier*/clk]
 for {set step 0} {$step < 24} {incr step} {
@@ -198,7 +201,7 @@ for {set step 0} {$step < 24} {incr step} {
     set register_arrival [llr_mean_arrival $registers $side]
     set partition_arrival [llr_mean_arrival $partition_clocks $side]
     dict set gaps $side [expr {$register_arrival - $partition_arrival - [dict get $insertion $side]}]
-    utl::info FLW 926 [format "cts_after: %s registers at %.1f ps, partition pins at %.1f ps plus port registers at %.1f, gap %+.1f ps" \
+    utl::info FLW 926 [format "cts_after: %s registers at %.1f ps, partition pins at %.1f ps plus their registers at %.1f, gap %+.1f ps" \
       [expr {$side eq "max" ? "slow" : "fast"}] $register_arrival $partition_arrival [dict get $insertion $side] \
       [dict get $gaps $side]]
   }

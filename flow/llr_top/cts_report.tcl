@@ -33,10 +33,11 @@ proc llr_carrier_insertion {view} {
   expr {([lindex $values 1] + [lindex $values 3]) / 2.0}
 }
 
-# Clock arrival at the partition's port registers in ps, after its clock pin
-# port_arrival.tcl measures it beside the views, on the same database; the
-# first figure of its file is the mean over the port registers.
-proc llr_carrier_port_arrival {corner} {
+# Clock arrival at the partition's registers in ps, after its clock pin
+# port_arrival.tcl measures it beside the views, on the same database. Its
+# file holds the mean over the port registers first and the mean over all
+# registers fifth; "all" returns the second.
+proc llr_carrier_port_arrival {corner {which port}} {
   set path [file join [file dirname [llr_carrier_view $corner]] llr_carrier_${corner}_port_arrival.txt]
   if {![file exists $path]} {
     error "no port arrival file $path; make top-abstract writes it"
@@ -44,8 +45,8 @@ proc llr_carrier_port_arrival {corner} {
   set file [open $path]
   set fields [gets $file]
   close $file
-  set mean [lindex $fields 0]
-  if {[llength $fields] != 4 || ![string is double -strict $mean] || $mean <= 0.0} {
+  set mean [lindex $fields [expr {$which eq "all" ? 4 : 0}]]
+  if {[llength $fields] != 6 || ![string is double -strict $mean] || $mean <= 0.0} {
     error "$path: unreadable port arrival '$fields'"
   }
   return $mean
@@ -123,12 +124,13 @@ proc llr_clock_report {stage} {
   # Partition clock pins
   foreach {corner side} $corners {
     set insertion [llr_carrier_port_arrival $corner]
+    set latency [llr_carrier_port_arrival $corner all]
     set mean [dict get $stats $corner]
     foreach pin [get_pins u_carrier*/clk] {
       set arrival [get_property $pin arrival_${side}_rise]
-      puts [format "%s clock: %s corner, %s at %.1f ps, its port registers at %.1f ps, %+.1f ps from the mean" \
+      puts [format "%s clock: %s corner, %s at %.1f ps, its port registers at %.1f ps (%+.1f ps from the mean), its registers at %.1f ps (%+.1f ps)" \
         $stage $corner [get_full_name $pin] $arrival [expr {$arrival + $insertion}] \
-        [expr {$arrival + $insertion - $mean}]]
+        [expr {$arrival + $insertion - $mean}] [expr {$arrival + $latency}] [expr {$arrival + $latency - $mean}]]
     }
     foreach pin [get_pins */u_macro/clk] {
       set arrival [get_property $pin arrival_${side}_rise]

@@ -4,6 +4,10 @@ source $::env(TOP_FLOW)/keepout.tcl
 source $::env(TOP_FLOW)/fences.tcl
 llr_keepout_place
 
+# Let the packer's write register go (see packer_order.tcl)
+source $::env(TOP_FLOW)/packer_order.tcl
+llr_release_write_registers
+
 # Build the east column's fence again, before the ports are buffered
 llr_fence_restore
 

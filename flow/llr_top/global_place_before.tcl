@@ -16,3 +16,7 @@ set ::env(DONT_BUFFER_PORTS) 1
 
 # Lift the east column's fence while the global placer runs (see fences.tcl)
 llr_fence_lift $::fence_after_global
+
+# Hold the packer's write register in bit order (see packer_order.tcl)
+source $::env(TOP_FLOW)/packer_order.tcl
+llr_order_write_registers

@@ -2,11 +2,38 @@
 
 import pya
 
+# Choose the kinds of boxes and their colours
+# The whole top is the default; scheme=packer draws the packer fence's
+# close-up, with the staging slots coloured by beat and the clock cells dark
+# over them.
+scheme = globals().get("scheme", "top")
+if scheme == "top":
+    kinds = ["fence", "partition", "bank", "keepout", "cell", "pin", "die"]
+    style = {
+        "fence": (0x9fd89f, 5),
+        "partition": (0x8fb4e0, 0),
+        "bank": (0xc9a0dc, 0),
+        "keepout": (0xe06060, 2),
+        "cell": (0x404040, 0),
+        "pin": (0xd08000, 0),
+        "die": (0x000000, 1),
+    }
+    size = (900, 650)
+elif scheme == "packer":
+    beat_colours = [0xe6194b, 0xf58231, 0xffe119, 0x3cb44b, 0x42d4f4, 0x4363d8, 0x911eb4, 0xf032e6]
+    kinds = ["frame", "cell", "write", "clock", "gate"] + ["beat%d" % beat for beat in range(8)]
+    style = {"frame": (0x000000, 1), "cell": (0xc8c8c8, 0), "write": (0x808000, 0),
+             "clock": (0x000000, 0), "gate": (0x000000, 0)}
+    for beat, colour in enumerate(beat_colours):
+        style["beat%d" % beat] = (colour, 0)
+    size = (700, 580)
+else:
+    raise RuntimeError("image: unknown scheme " + scheme)
+
 # Build a layout from the box list, one layer per kind of object
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("llr_top")
-kinds = ["fence", "partition", "bank", "keepout", "cell", "pin", "die"]
 layers = {kind: layout.layer(index + 1, 0, kind) for index, kind in enumerate(kinds)}
 with open(boxes) as listing:
     for line in listing:
@@ -14,16 +41,7 @@ with open(boxes) as listing:
         top.shapes(layers[kind]).insert(pya.Box(int(x0), int(y0), int(x1), int(y1)))
 layout.write(gds)
 
-# Draw the fences hatched under the cells, the macros and keep-out filled
-style = {
-    "fence": (0x9fd89f, 5),
-    "partition": (0x8fb4e0, 0),
-    "bank": (0xc9a0dc, 0),
-    "keepout": (0xe06060, 2),
-    "cell": (0x404040, 0),
-    "pin": (0xd08000, 0),
-    "die": (0x000000, 1),
-}
+# Draw each kind in its colour
 view = pya.LayoutView()
 view.load_layout(gds, True)
 view.set_config("background-color", "#ffffff")
@@ -42,7 +60,7 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-# Save at 900 pixels across
+# Save the picture
 view.zoom_fit()
-view.save_image(png, 900, 650)
+view.save_image(png, size[0], size[1])
 print("image: wrote " + png)

@@ -5,7 +5,9 @@
 # registers meet these registers on time: the view's max_clock_tree_path is
 # the latest of all the partition's registers, about 50 ps after the mean.
 # Writes llr_carrier_CORNER_port_arrival.txt: mean, count, lowest and highest
-# arrival in ps; late rise at the slow corner, early rise at the fast one.
+# arrival of the port registers, then mean and count over all the partition's
+# registers and memories, in ps; late rise at the slow corner, early rise at
+# the fast one.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/cts_report.tcl
@@ -52,8 +54,27 @@ foreach pin $pins {
   }
 }
 set mean [expr {$sum / [llength $pins]}]
+
+# Measure the mean over every register and memory
+# Flat timing counts the top's port budgets from the mean over both levels'
+# registers, memories included, so the top's tree lines its own registers up
+# with this mean rather than with the port registers.
+set registers [all_registers -clock_pins]
+set register_sum 0.0
+foreach pin $registers {
+  set arrival [get_property $pin arrival_${side}_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    error "port_arrival: no arrival at [get_full_name $pin]"
+  }
+  set register_sum [expr {$register_sum + $arrival}]
+}
+if {[llength $registers] < 1000} {
+  error "port_arrival: only [llength $registers] registers"
+}
+set register_mean [expr {$register_sum / [llength $registers]}]
+
 set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_port_arrival.txt w]
-puts $file [format "%.2f %d %.2f %.2f" $mean [llength $pins] $low $high]
+puts $file [format "%.2f %d %.2f %.2f %.2f %d" $mean [llength $pins] $low $high $register_mean [llength $registers]]
 close $file
-utl::info FLW 932 [format "port_arrival: %s corner, %d port registers at %.1f ps on average, %.1f to %.1f ps" \
-  $corner [llength $pins] $mean $low $high]
+utl::info FLW 932 [format "port_arrival: %s corner, %d port registers at %.1f ps on average, %.1f to %.1f ps; %d registers at %.1f ps" \
+  $corner [llength $pins] $mean $low $high [llength $registers] $register_mean]
