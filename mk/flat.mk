@@ -3,7 +3,7 @@
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLAT_ROOT)/flow/common.mk
 
-FLAT_OUT = $(FLAT_ROOT)/build/flat
+FLAT_OUT ?= $(FLAT_ROOT)/build/flat
 FLAT_THREADS ?= 3
 FLAT_STA = sta -no_init -exit -threads $(FLAT_THREADS)
 FLAT_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLAT_THREADS)
@@ -28,9 +28,12 @@ FLAT_CARRIER_SPEFS ?= $(FLAT_CARRIER_RESULTS)/6_final.spef
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
 
 # Constraints
-# The uncertainties are those of constraints/llr_top/flow.sdc, and the window
-# is the specification's 30 ps around the mean clock arrival.
+# The uncertainties are those of constraints/llr_top/flow.sdc and shift.sdc,
+# and the window is the specification's 30 ps around the mean clock arrival.
 FLAT_SDC ?= $(FLAT_ROOT)/constraints/llr_top/func.sdc
+FLAT_SHIFT_SDC ?= $(FLAT_ROOT)/constraints/llr_top/shift_flat.sdc
+flat_sdc_func = $(FLAT_SDC)
+flat_sdc_shift = $(FLAT_SHIFT_SDC)
 FLAT_BUDGETS ?= $(FLAT_ROOT)/constraints/llr_carrier/budgets.tcl
 FLAT_SETUP_UNCERTAINTY = 27
 FLAT_HOLD_UNCERTAINTY = 8
@@ -73,34 +76,37 @@ FLAT_PLACED_ENV = FLAT_DEVELOPMENT='placed databases, parasitics estimated from 
 	FLAT_CARRIER_NETLIST=$(FLAT_PLACED)/llr_carrier.v FLAT_TOP_NETLIST=$(FLAT_PLACED)/llr_top.v \
 	FLAT_CARRIER_SPEFS=$(FLAT_PLACED)/llr_carrier.spef FLAT_TOP_SPEF=$(FLAT_PLACED)/llr_top.spef
 
-# Run the script at one corner
-# Arguments: corner, report, inputs and any other environment. The log keeps
-# the Liberty reader's warnings, which the console leaves out.
-flat_run = mkdir -p $(dir $(2)); \
-	{ FLAT_CORNER=$(1) FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_REPORT=$(2) \
-		FLAT_SDC=$(FLAT_SDC) FLAT_BUDGETS=$(FLAT_BUDGETS) FLAT_SETUP_UNCERTAINTY=$(FLAT_SETUP_UNCERTAINTY) \
-		FLAT_HOLD_UNCERTAINTY=$(FLAT_HOLD_UNCERTAINTY) FLAT_SKEW_WINDOW=$(FLAT_SKEW_WINDOW) $(3) \
-		$(FLAT_STA) $(FLAT_ROOT)/scripts/flat_timing.tcl; echo $$? > $(basename $(2)).status; } 2>&1 \
-		| tee $(basename $(2)).log | grep -v '^Warning 1212'; \
-	test "$$(cat $(basename $(2)).status)" = 0
+# Run the script at one corner in one mode
+# Arguments: corner, mode, report, inputs and any other environment. The log
+# keeps the Liberty reader's warnings, which the console leaves out.
+flat_run = mkdir -p $(dir $(3)); \
+	{ FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_REPORT=$(3) \
+		FLAT_SDC=$(flat_sdc_$(2)) FLAT_BUDGETS=$(FLAT_BUDGETS) FLAT_SETUP_UNCERTAINTY=$(FLAT_SETUP_UNCERTAINTY) \
+		FLAT_HOLD_UNCERTAINTY=$(FLAT_HOLD_UNCERTAINTY) FLAT_SKEW_WINDOW=$(FLAT_SKEW_WINDOW) $(4) \
+		$(FLAT_STA) $(FLAT_ROOT)/scripts/flat_timing.tcl; echo $$? > $(basename $(3)).status; } 2>&1 \
+		| tee $(basename $(3)).log | grep -v '^Warning 1212'; \
+	test "$$(cat $(basename $(3)).status)" = 0
 
 .PHONY: flat-timing flat-timing-placed flat-timing-selftest
 flat-timing: $(FLAT_CARRIER_V) $(FLAT_TOP_V)
 	@status=0; \
-	for corner in slow fast; do \
-		echo "flat-timing: $$corner corner"; \
-		if [ $$corner = slow ]; then ( $(call flat_run,slow,$(FLAT_OUT)/slow.rpt,$(FLAT_FINAL_ENV)) ) || status=1; \
-		else ( $(call flat_run,fast,$(FLAT_OUT)/fast.rpt,$(FLAT_FINAL_ENV)) ) || status=1; fi; \
-	done; \
-	echo "flat-timing: reports in $(FLAT_OUT)/slow.rpt and $(FLAT_OUT)/fast.rpt"; \
+	echo "flat-timing: function mode, slow corner"; \
+	( $(call flat_run,slow,func,$(FLAT_OUT)/slow.rpt,$(FLAT_FINAL_ENV)) ) || status=1; \
+	echo "flat-timing: function mode, fast corner"; \
+	( $(call flat_run,fast,func,$(FLAT_OUT)/fast.rpt,$(FLAT_FINAL_ENV)) ) || status=1; \
+	echo "flat-timing: scan shift mode, slow corner"; \
+	( $(call flat_run,slow,shift,$(FLAT_OUT)/shift_slow.rpt,$(FLAT_FINAL_ENV)) ) || status=1; \
+	echo "flat-timing: scan shift mode, fast corner"; \
+	( $(call flat_run,fast,shift,$(FLAT_OUT)/shift_fast.rpt,$(FLAT_FINAL_ENV)) ) || status=1; \
+	echo "flat-timing: reports in $(FLAT_OUT): slow.rpt and fast.rpt (function), shift_slow.rpt and shift_fast.rpt (scan shift)"; \
 	exit $$status
 
 flat-timing-placed: $(FLAT_PLACED)/llr_carrier.spef $(FLAT_PLACED)/llr_top.spef
 	@status=0; \
 	for corner in slow fast; do \
 		echo "flat-timing-placed: $$corner corner, development run"; \
-		if [ $$corner = slow ]; then ( $(call flat_run,slow,$(FLAT_PLACED)/slow.rpt,$(FLAT_PLACED_ENV)) ) || status=1; \
-		else ( $(call flat_run,fast,$(FLAT_PLACED)/fast.rpt,$(FLAT_PLACED_ENV)) ) || status=1; fi; \
+		if [ $$corner = slow ]; then ( $(call flat_run,slow,func,$(FLAT_PLACED)/slow.rpt,$(FLAT_PLACED_ENV)) ) || status=1; \
+		else ( $(call flat_run,fast,func,$(FLAT_PLACED)/fast.rpt,$(FLAT_PLACED_ENV)) ) || status=1; fi; \
 	done; \
 	exit $$status
 
@@ -115,7 +121,8 @@ FLAT_CASE_ENV = $(if $(filter place,$(FLAT_SELFTEST_ON)),$(FLAT_PLACED_ENV),$(FL
 FLAT_CASE_SPEF = $(firstword $(if $(filter place,$(FLAT_SELFTEST_ON)),$(FLAT_PLACED)/llr_carrier.spef,$(FLAT_CARRIER_SPEFS)))
 FLAT_CASE_INPUTS = $(if $(filter place,$(FLAT_SELFTEST_ON)),$(FLAT_PLACED)/llr_carrier.spef $(FLAT_PLACED)/llr_top.spef,$(FLAT_CARRIER_V) $(FLAT_TOP_V))
 
-flat_case = ( $(call flat_run,slow,$(FLAT_CASE_OUT)/$(1).rpt,$(FLAT_CASE_ENV) $(2)) )
+flat_case = ( $(call flat_run,slow,func,$(FLAT_CASE_OUT)/$(1).rpt,$(FLAT_CASE_ENV) $(2)) )
+flat_shift_case = ( $(call flat_run,slow,shift,$(FLAT_CASE_OUT)/$(1).rpt,$(FLAT_CASE_ENV) $(2)) )
 
 flat-timing-selftest: $(FLAT_CASE_INPUTS)
 	@mkdir -p $(FLAT_CASE_OUT)
@@ -141,6 +148,17 @@ flat-timing-selftest: $(FLAT_CASE_INPUTS)
 	@echo "flat-timing-selftest: clock of u_carrier3 held at 0"
 	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/stopped_clock.out,clock u_carrier3: FAIL,\
 		$(call flat_case,stopped_clock,FLAT_SDC=$(FLAT_CASES)/stopped_clock.sdc))
+	@echo "flat-timing-selftest: scan shift mode with budgets that lack the shift budget"
+	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/no_shift_budget.out,slow shift: budgets: FAIL .*sets no shift_budget,\
+		$(call flat_shift_case,no_shift_budget,FLAT_BUDGETS=$(FLAT_CASES)/no_shift_budget.tcl))
+	@echo "flat-timing-selftest: scan shift mode under the function SDC"
+	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/shift_func_sdc.out,slow shift: mode: FAIL .scan_en 0. test_mode 0,\
+		$(call flat_shift_case,shift_func_sdc,FLAT_SDC=$(flat_sdc_func)))
+	@echo "flat-timing-selftest: scan shift mode with 10 ns of clock uncertainty"
+	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/shift_tight_clock.out,slow shift: setup all: FAIL,\
+		$(call flat_shift_case,shift_tight_clock,FLAT_SDC=$(FLAT_CASES)/shift_tight_clock.sdc))
+	@grep -q 'slow shift: hold all: FAIL' $(FLAT_CASE_OUT)/shift_tight_clock.rpt || \
+		{ echo "flat-timing-selftest: FAIL, shift-mode hold passed 10 ns of uncertainty"; exit 1; }
 ifeq ($(FLAT_SELFTEST_ON),place)
 	@echo "flat-timing-selftest: late_register not run, because the placed databases have no clock tree"
 else

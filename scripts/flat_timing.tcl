@@ -9,6 +9,8 @@ proc setting {name {default ""}} {
 }
 
 set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE]
+set run_label "$corner $mode"
 set development [setting FLAT_DEVELOPMENT]
 set ideal_clock [expr {[setting FLAT_IDEAL_CLOCK 0] eq "1"}]
 set report_path [setting FLAT_REPORT]
@@ -22,12 +24,12 @@ proc line {{text ""}} {
 }
 
 proc progress {text} {
-    puts "flat_timing: $::corner: $text"
+    puts "flat_timing: $::run_label: $text"
     flush stdout
 }
 
 proc result {item passed {detail ""}} {
-    set text "flat_timing: $::corner: $item: [expr {$passed ? "PASS" : "FAIL"}]"
+    set text "flat_timing: $::run_label: $item: [expr {$passed ? "PASS" : "FAIL"}]"
     if {$detail ne ""} {
         append text " ($detail)"
     }
@@ -56,7 +58,7 @@ proc write_report {} {
 proc stop {item detail} {
     result $item 0 $detail
     write_report
-    puts "flat_timing: $::corner: FAIL"
+    puts "flat_timing: $::run_label: FAIL"
     exit 1
 }
 
@@ -66,8 +68,12 @@ proc ps {value} {
 
 # Check the settings and input files
 if {$corner ni {slow fast}} {
-    set corner "?"
+    set run_label "? $mode"
     stop settings "FLAT_CORNER must be slow or fast"
+}
+if {$mode ni {func shift}} {
+    set run_label "$corner ?"
+    stop settings "FLAT_MODE must be func or shift"
 }
 set libraries [setting FLAT_LIBS]
 set carrier_netlist [setting FLAT_CARRIER_NETLIST]
@@ -123,7 +129,27 @@ if {[llength $missing]} {
 }
 result inputs 1 "[llength $libraries] Liberty files, 2 netlists, [expr {$with_parasitics ? "[llength [lsort -unique [concat [list $top_spef] $carrier_spefs]]] SPEF files" : "no parasitics"}]"
 
-line "Flat timing of llr_top, $corner corner"
+# Read the port budgets
+# In shift mode every port takes the shift budget, as the partition's own
+# constraints do when carrier_mode is shift.
+namespace eval budgets {}
+namespace eval budgets [list source $budget_file]
+set tables [expr {$mode eq "shift" ? {input_budget output_budget shift_budget} : {input_budget output_budget}}]
+foreach table $tables {
+    if {![info exists ::budgets::$table]} {
+        stop budgets "$budget_file sets no $table"
+    }
+}
+set input_budget $::budgets::input_budget
+set output_budget $::budgets::output_budget
+if {$mode eq "shift"} {
+    set shift_budget $::budgets::shift_budget
+    set input_budget [dict map {pattern limits} $input_budget {set shift_budget}]
+    set output_budget [dict map {pattern limits} $output_budget {set shift_budget}]
+}
+
+set mode_name [dict get {func function shift "scan shift"} $mode]
+line "Flat timing of llr_top, $corner corner, $mode_name mode"
 line ""
 if {$development ne ""} {
     line "DEVELOPMENT RUN ($development)."
@@ -158,6 +184,11 @@ line "partition share is the other part, against T - U - B. For hold, the"
 line "launching side must not arrive before s and the capturing side must not"
 line "hold the pin past s. Clock arrivals are taken midway between the early and"
 line "late arrival at each register's clock pin."
+if {$mode eq "shift"} {
+    line ""
+    line "In scan shift mode every partition port takes the shift budget of the"
+    line "budget file, {[lindex $shift_budget 0] [lindex $shift_budget 1]} as {min max}."
+}
 line ""
 line "Inputs"
 line ""
@@ -175,8 +206,9 @@ if {$with_parasitics} {
 } else {
     line "  SPEF               none"
 }
+line "  Mode               $mode"
 line "  SDC                $sdc_file"
-line "  Budgets            $budget_file"
+line "  Budgets            $budget_file[expr {$mode eq "shift" ? " (shift_budget)" : ""}]"
 line ""
 
 # Read the cell views
@@ -255,10 +287,8 @@ if {$with_parasitics} {
     }
 }
 
-# Read the function constraints
+# Read the constraints of the mode
 # A built tree makes the SDC count port budgets from the mean clock arrival.
-namespace eval budgets {}
-namespace eval budgets [list source $budget_file]
 if {!$ideal_clock} {
     set ::clock_tree_built 1
 }
@@ -284,6 +314,40 @@ if {$clock eq ""} {
     stop constraints "the SDC creates no clock clk"
 }
 set period [get_property $clock period]
+
+# Check that the SDC sets the mode
+# Function mode holds scan_en and test_mode at 0, scan shift at 1. In scan
+# shift the flat SDC may hold every scan flop's SE pin at 1 instead of
+# scan_en, so that the clock gates stay timed.
+set expected [dict get {func 0 shift 1} $mode]
+set wrong {}
+foreach port {scan_en test_mode} {
+    set pin [sta::find_pin $port]
+    set value [expr {$pin eq "NULL" ? "not a port" : [sta::pin_sim_logic_value $pin]}]
+    if {$value ne $expected} {
+        lappend wrong "$port $value"
+    }
+}
+set held_flops ""
+if {$mode eq "shift" && [lsearch -glob $wrong "scan_en *"] >= 0} {
+    set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    set loose 0
+    foreach pin $scan_enables {
+        if {[sta::pin_sim_logic_value $pin] ne "1"} {
+            incr loose
+        }
+    }
+    if {[llength $scan_enables] > 0 && $loose == 0} {
+        set wrong [lsearch -all -inline -not -glob $wrong "scan_en *"]
+        set held_flops ", scan_en free with the SE pins of all [llength $scan_enables] scan flops at 1"
+    } else {
+        lappend wrong "$loose of [llength $scan_enables] scan flop SE pins not at 1"
+    }
+}
+if {[llength $wrong]} {
+    stop mode "[join $wrong {, }] under $sdc_file, where $mode mode needs $expected"
+}
+result mode 1 "scan_en and test_mode at $expected$held_flops, period [ps $period]"
 
 # Check the annotation
 # A driver without parasitics counts only if its net has a load, because the
@@ -405,7 +469,7 @@ foreach cell [get_cells *] {
 set top_from [concat $top_cells [all_inputs -no_clocks]]
 set top_to [concat $top_cells [all_outputs]]
 
-set pattern_order [concat [dict keys $::budgets::input_budget] [dict keys $::budgets::output_budget]]
+set pattern_order [concat [dict keys $input_budget] [dict keys $output_budget]]
 set unbudgeted {}
 foreach instance $instances {
     set ports_of_pattern($instance) [dict create]
@@ -434,7 +498,7 @@ foreach instance $instances {
         if {$clock_pin} {
             continue
         }
-        set table [expr {$direction eq "input" ? $::budgets::input_budget : $::budgets::output_budget}]
+        set table [expr {$direction eq "input" ? $input_budget : $output_budget}]
         set budget {}
         foreach {pattern limits} $table {
             if {[string match $pattern $port]} {
@@ -487,6 +551,39 @@ proc short_form {entries} {
     return $lines
 }
 
+# Measure boundary paths at their crossing pin
+# Call it before the next path query, because that frees the path ends.
+proc crossing_records {type instance direction entries} {
+    global port_budget mean
+    set found {}
+    foreach entry $entries {
+        lassign $entry slack - - end
+        set crossing_point ""
+        foreach point [get_property $end points] {
+            if {[scope_of [get_full_name [get_property $point pin]]] eq $instance} {
+                set crossing_point $point
+                if {$direction eq "input"} {
+                    break
+                }
+            }
+        }
+        if {$crossing_point eq ""} {
+            continue
+        }
+        set pin [get_property $crossing_point pin]
+        set port [string range [get_full_name [$pin net]] [string length "$instance/"] end]
+        if {![info exists port_budget($instance,$port)]} {
+            continue
+        }
+        set arrival [expr {[get_property $crossing_point arrival] - $mean($instance)}]
+        set required [expr {$type eq "max" ? $arrival + $slack : $arrival - $slack}]
+        set launch [owner [get_property $end startpoint]]
+        set capture [owner [get_property $end endpoint]]
+        lappend found [list $type $instance $direction $port $arrival $required $slack $launch $capture]
+    }
+    return $found
+}
+
 # Time every group at both path types
 set records {}
 foreach type {max min} {
@@ -508,34 +605,26 @@ foreach type {max min} {
             if {![llength $boundary($instance,$direction)]} {
                 continue
             }
-            foreach entry [worst_paths $type 100000 4 -through $boundary($instance,$direction)] {
-                lappend crossing [lrange $entry 0 2]
-                lassign $entry slack - - end
+            set entries [worst_paths $type 100000 4 -through $boundary($instance,$direction)]
+            set found [crossing_records $type $instance $direction $entries]
 
-                # Find the crossing pin on the path
-                set crossing_point ""
-                foreach point [get_property $end points] {
-                    if {[scope_of [get_full_name [get_property $point pin]]] eq $instance} {
-                        set crossing_point $point
-                        if {$direction eq "input"} {
-                            break
-                        }
-                    }
+            # Time each port that the worst paths left out
+            # An endpoint keeps only its four worst paths, and in scan shift the
+            # paths from rst_n take all four at port registers with a synchronous reset.
+            set timed_here [lsort -unique [lmap record $found {lindex $record 3}]]
+            foreach pin $boundary($instance,$direction) {
+                set port [get_property $pin lib_pin_name]
+                if {$port ni $timed_here && !$port_constant($instance,$port)} {
+                    set extra [worst_paths $type 1 1 -through $pin]
+                    lappend entries {*}$extra
+                    lappend found {*}[crossing_records $type $instance $direction $extra]
                 }
-                if {$crossing_point eq ""} {
-                    continue
-                }
-                set pin [get_property $crossing_point pin]
-                set port [string range [get_full_name [$pin net]] [string length "$instance/"] end]
-                if {![info exists port_budget($instance,$port)]} {
-                    continue
-                }
-                set arrival [expr {[get_property $crossing_point arrival] - $mean($instance)}]
-                set required [expr {$type eq "max" ? $arrival + $slack : $arrival - $slack}]
-                set launch [owner [get_property $end startpoint]]
-                set capture [owner [get_property $end endpoint]]
-                lappend records [list $type $instance $direction $port $arrival $required $slack $launch $capture]
             }
+
+            foreach entry $entries {
+                lappend crossing [lrange $entry 0 2]
+            }
+            lappend records {*}$found
         }
         set unique {}
         set seen [dict create]
@@ -738,10 +827,10 @@ line ""
 # Give the verdict
 write_report
 if {$development ne ""} {
-    puts "flat_timing: $corner: DEVELOPMENT RUN, no sign-off result, $failures items failed"
+    puts "flat_timing: $run_label: DEVELOPMENT RUN, no sign-off result, $failures items failed"
 } elseif {$failures} {
-    puts "flat_timing: $corner: FAIL, $failures items failed, see $report_path"
+    puts "flat_timing: $run_label: FAIL, $failures items failed, see $report_path"
 } else {
-    puts "flat_timing: $corner: PASS"
+    puts "flat_timing: $run_label: PASS"
 }
 exit [expr {$failures > 0}]
