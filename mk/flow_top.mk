@@ -51,7 +51,7 @@ TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
 	$(TOP_ROOT)/constraints/llr_top/flow.sdc $(TOP_CARRIER_VIEWS)/llr_carrier_slow.lib $(TOP_CARRIER_VIEWS)/llr_carrier_fast.lib \
 	$(TOP_CARRIER_VIEWS)/llr_carrier_slow_port_arrival.txt $(TOP_CARRIER_VIEWS)/llr_carrier_fast_port_arrival.txt
 TOP_GRT_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
-	cat $(addprefix $(TOP_FLOW)/,route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl)
+	cat $(addprefix $(TOP_FLOW)/,route_before.tcl route_repair.tcl cts_legalize.tcl fences.tcl geometry.tcl)
 TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_END_ITERATION) $(TOP_ROUTE_ARGS)"
 TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/$(TOP_FINAL_FROM); echo "from $(TOP_FINAL_FROM)"; $(call top_section,Finish); \
 	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \

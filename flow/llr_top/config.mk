@@ -135,6 +135,11 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 # fences.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_before.tcl
 
+# The flow's repair at this stage is skipped, and route_repair.tcl repairs
+# instead, with a legalization after each step.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
+
 # Finish
 # The GDS takes the routed partition's own GDS. The kit has no layout of
 # fakeram7_256x256, so its cell stays empty (the platform's GDS_ALLOW_EMPTY).
