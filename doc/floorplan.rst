@@ -386,15 +386,16 @@ Ports               Top side    Partition side   Budget B    Partition
 ``cfg_clip`` in     148.1       206.8            230         632
 ``cfg_grant`` in    218.2       212.1            280         582
 ``rst_n`` in        183.1       194.5            250         612
-``scan_*`` in       540.0       229.6            540         322
+``scan_*`` in       540.8       229.6            570         292
 ``sym_ready`` out   96.1        154.7            160         702
 ``llr_*`` out       183.4       255.2            250         612
 ``scan_out`` out    464.8       217.4            540         322
 ==================  ==========  ===============  ==========  =============
 
 The scan ports run straight to the top's south pins through a port buffer, so
-their budgets carry the top's own 360 ps for those ports. In scan shift every
-partition port gets 4 ns of the 10 ns period, as the top's own ports do.
+their budgets carry the top's own 360 ps for those ports and its wire; flat
+timing of the partition of run ``seventh_pass`` with the top of run ``sixth_pass`` read 540.8 ps
+on ``scan_in`` of ``u_carrier3``, so the input budget is 570 ps.
 
 The hold margins below were measured with every minimum at 0. A margin is the
 time by which that side clears the split, so a negative top margin on an
@@ -430,8 +431,20 @@ wire from the pin adds almost no delay. The worst top margin, -45.0 ps at SS,
 also exceeds the partition's FF margin of 28.0 ps, so no split at 0 or below
 could pass both levels as they were routed. The minimum of -50 ps gives the
 top its 45 ps and 5 ps of room, and the partition must hold these outputs
-until 58 ps after its mean arrival. The partition's flow repairs hold against
-that minimum at FF, on outputs that keep more than 350 ps of setup room.
+until 58 ps after its mean arrival. The partition's flow repairs hold on these
+outputs 20 ps beyond that minimum at FF (``constraints/llr_carrier/flow.sdc``),
+on outputs that keep more than 350 ps of setup room: flat timing takes each
+register's clock midway between its early and late arrival, with no credit for
+the partition's own common clock path, and read the partition's side of
+``llr_*`` 10.9 ps short of the minimum that its own sign-off met with 8.2 ps
+to spare (run ``seventh_pass``).
+
+In scan shift at 10 ns every partition port gets 4 ns, as the top's own ports
+do, except where a port runs straight to the top's pins (``rst_n``,
+``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``): those carry the top's
+4 ns and its wire, which took up to 744 ps (``scan_en``) in flat timing of run
+``sixth_pass``, so they get 5 ns. ``llr_*`` and ``sym_ready`` keep their
+minimum of -50 ps in scan shift.
 
 The budgets are in ``constraints/llr_carrier/budgets.tcl`` as ``{min max}``
 pairs, and ``signoff/llr_carrier.toml`` holds the partition's sign-off to the

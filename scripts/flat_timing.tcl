@@ -130,8 +130,9 @@ if {[llength $missing]} {
 result inputs 1 "[llength $libraries] Liberty files, 2 netlists, [expr {$with_parasitics ? "[llength [lsort -unique [concat [list $top_spef] $carrier_spefs]]] SPEF files" : "no parasitics"}]"
 
 # Read the port budgets
-# In shift mode every port takes the shift budget, as the partition's own
-# constraints do when carrier_mode is shift.
+# In shift mode every port takes the shift budget, or its own entry in
+# shift_port_budget, as the partition's own constraints do when carrier_mode
+# is shift.
 namespace eval budgets {}
 namespace eval budgets [list source $budget_file]
 set tables [expr {$mode eq "shift" ? {input_budget output_budget shift_budget} : {input_budget output_budget}}]
@@ -144,8 +145,11 @@ set input_budget $::budgets::input_budget
 set output_budget $::budgets::output_budget
 if {$mode eq "shift"} {
     set shift_budget $::budgets::shift_budget
-    set input_budget [dict map {pattern limits} $input_budget {set shift_budget}]
-    set output_budget [dict map {pattern limits} $output_budget {set shift_budget}]
+    set port_budget_table [expr {[info exists ::budgets::shift_port_budget] ? $::budgets::shift_port_budget : {}}]
+    set input_budget [dict map {pattern limits} $input_budget {
+        expr {[dict exists $port_budget_table $pattern] ? [dict get $port_budget_table $pattern] : $shift_budget}}]
+    set output_budget [dict map {pattern limits} $output_budget {
+        expr {[dict exists $port_budget_table $pattern] ? [dict get $port_budget_table $pattern] : $shift_budget}}]
 }
 
 set mode_name [dict get {func function shift "scan shift"} $mode]
@@ -187,7 +191,8 @@ line "late arrival at each register's clock pin."
 if {$mode eq "shift"} {
     line ""
     line "In scan shift mode every partition port takes the shift budget of the"
-    line "budget file, {[lindex $shift_budget 0] [lindex $shift_budget 1]} as {min max}."
+    line "budget file, {[lindex $shift_budget 0] [lindex $shift_budget 1]} as {min max}, or its own entry"
+    line "in shift_port_budget."
 }
 line ""
 line "Inputs"

@@ -56,7 +56,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.570]
 output_ns = [0.0, 0.540]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

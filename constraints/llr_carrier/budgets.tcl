@@ -12,7 +12,8 @@
 # partition outputs may be clocked up to 30 ps after the partition's mean
 # arrival and need up to 15 ps of hold at SS, so outputs get -50 ps. The test
 # ports run straight to the top's south pins, so they also carry the top's own
-# 360 ps port budget. Values are {min max} in ps, counted from the mean clock
+# 360 ps port budget and its wire, which took up to 540.8 ps of scan_in in
+# flat timing. Values are {min max} in ps, counted from the mean clock
 # arrival.
 
 set input_budget {
@@ -24,9 +25,9 @@ set input_budget {
     cfg_clip*   {0 230}
     cfg_grant   {0 280}
     rst_n       {0 250}
-    scan_in*    {0 540}
-    scan_en     {0 540}
-    test_mode   {0 540}
+    scan_in*    {0 570}
+    scan_en     {0 570}
+    test_mode   {0 570}
 }
 
 set output_budget {
@@ -37,3 +38,16 @@ set output_budget {
 
 # Scan shift at 10 ns gives every port 40% of the period, as at the top.
 set shift_budget {0 4000}
+
+# Ports that run straight to the top's own pins carry the top's 4 ns and its
+# wire, which took up to 744 ps (scan_en) in flat timing of run sixth_pass.
+# The outputs that the top captures keep the function mode's minimum.
+set shift_port_budget {
+    rst_n       {0 5000}
+    scan_in*    {0 5000}
+    scan_en     {0 5000}
+    test_mode   {0 5000}
+    scan_out*   {0 5000}
+    sym_ready   {-50 4000}
+    llr_*       {-50 4000}
+}

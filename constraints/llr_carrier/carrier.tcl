@@ -32,7 +32,7 @@ set outside [at_mean_arrival clk]
 foreach {pattern budget} $input_budget {
     set ports [get_ports -filter "direction == input" $pattern]
     if {$carrier_mode eq "shift"} {
-        set budget $shift_budget
+        set budget [expr {[dict exists $shift_port_budget $pattern] ? [dict get $shift_port_budget $pattern] : $shift_budget}]
     }
     set_input_delay {*}$outside -min [lindex $budget 0] $ports
     set_input_delay {*}$outside -max [lindex $budget 1] $ports
@@ -42,7 +42,7 @@ foreach {pattern budget} $input_budget {
 foreach {pattern budget} $output_budget {
     set ports [get_ports -filter "direction == output" $pattern]
     if {$carrier_mode eq "shift"} {
-        set budget $shift_budget
+        set budget [expr {[dict exists $shift_port_budget $pattern] ? [dict get $shift_port_budget $pattern] : $shift_budget}]
     }
     set_output_delay {*}$outside -min [lindex $budget 0] $ports
     set_output_delay {*}$outside -max [lindex $budget 1] $ports

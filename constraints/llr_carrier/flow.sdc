@@ -12,3 +12,15 @@ source [expr {[info exists ::env(CARRIER_CONSTRAINTS)] ? $::env(CARRIER_CONSTRAI
 # bypass and the scan enable tree would be sized for 889 ps.
 set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode rst_n}]
 set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode rst_n}]
+
+# Hold the outputs that the top captures 20 ps past their minimum
+# Flat timing splits hold at the mean of each register's early and late clock
+# arrival, with no credit for the partition's own common clock path. At FF it
+# read the partition's side of llr_* 10.9 ps short of the -50 ps minimum that
+# the partition's own sign-off met with 8.2 ps to spare (run seventh_pass), so
+# the flow repairs these outputs 20 ps beyond the budget.
+foreach {pattern budget} $output_budget {
+    if {$pattern in {sym_ready llr_*}} {
+        set_output_delay {*}$outside -min [expr {[lindex $budget 0] - 20}] [get_ports -filter "direction == output" $pattern]
+    }
+}
