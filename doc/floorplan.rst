@@ -282,10 +282,11 @@ M6 and M7, and the M8 and M9 grid passes over it.
 Detailed routing runs on 12 threads and stops after its pass numbered 5,
 the sixth. Below 100 violations the router works on boxes along the guides
 of the violating nets in passes that use one thread, and on the top such a
-pass took 53 minutes for one violation (run ``fourth_pass``). The last
-violations are therefore left for local work on the routed database: ``make
-top-clean`` spreads the cells around each cluster of them and routes the
-touched nets again, and writes a result only when routing is clean.
+pass took 53 minutes for one violation (run ``fourth_pass``). Any violations
+left are unrouted and routed again by ``make top-eco`` with its own changes.
+With the packer's write register in bit order and 60% and 50% of M2 and M3
+held back in global routing, the route of run ``seventh_pass`` needed five
+passes and 1 h 25 min to end clean.
 
 ``make top-eco`` repairs timing and slew on the route stage's database
 (``flow/llr_top/eco.tcl``), timed on a fresh extraction of it at SS and FF.

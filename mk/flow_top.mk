@@ -123,18 +123,15 @@ TOP_KEEPOUT_CHECK = klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd box=$(TOP
 
 # The finish stage takes the ECO's result (mk/eco.mk), which starts from the
 # route stage's database: it copies it over 5_route.odb and .sdc, which
-# ORFS's finish step reads. TOP_FINAL_FROM=clean takes the cleanup's result
-# (mk/clean.mk) without the ECO, and TOP_FINAL_FROM=route the route stage's
+# ORFS's finish step reads. TOP_FINAL_FROM=route takes the route stage's
 # database as it is, with the router's violations, for a GDS and a sign-off
-# run of a layout that neither has cleared.
+# run of a layout that the ECO has not cleared.
 TOP_FINAL_FROM ?= eco
-ifeq ($(filter eco clean route,$(TOP_FINAL_FROM)),)
-$(error TOP_FINAL_FROM is '$(TOP_FINAL_FROM)'; it must be eco, clean or route)
+ifeq ($(filter eco route,$(TOP_FINAL_FROM)),)
+$(error TOP_FINAL_FROM is '$(TOP_FINAL_FROM)'; it must be eco or route)
 endif
 TOP_FINAL_TAKE_eco = cp $(TOP_RESULTS)/$(TOP_ECO_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
 	cp $(TOP_RESULTS)/$(TOP_ECO_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
-TOP_FINAL_TAKE_clean = cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
-	cp $(TOP_RESULTS)/$(TOP_CLEAN_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
 TOP_FINAL_TAKE_route = cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 

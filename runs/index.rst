@@ -292,5 +292,35 @@ macros.
      - n/a
      - 0 router violations; routing, LVS and DRC passed; SIGNOFF PASS
      - 4,531
+   * - packer_order
+     - llr_top
+     - global route, after repair (write register in bit order)
+     - 1
+     - +0.2
+     - 0
+     - +10.0
+     - 0
+     - first routing pass: 8,746 violations (stopped)
+     - 4,686
+   * - seventh_pass
+     - llr_carrier
+     - final, sign-off (budgets of e4d4ba9)
+     - 1
+     - +0.4
+     - 0
+     - +8.2
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,867
+   * - seventh_pass
+     - llr_top
+     - global route, after repair
+     - 1
+     - +0.7
+     - 0
+     - -0.2
+     - 0
+     - n/a
+     - 4,670
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass` and :doc:`sixth_pass`.
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order` and :doc:`seventh_pass`.
