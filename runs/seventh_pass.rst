@@ -150,14 +150,17 @@ It swapped no cell to SLVT (no path within 10 ps of failing), put 4 buffers
 on the nets within 20 ps of the slew limit, and gave 24 endpoints a delay
 cell of their own: the two reset synchronizer flops, the parser's skid
 entries behind ``sym2_*`` and ``sym3_*``, and scan inputs in the drain and the
-combiner.
+combiner. In all it inserted 29 cells and routed 86 nets again. The router's
+first attempt passed pin access without DRT-1231, which had stopped the first
+attempt of every ECO run on the route of run ``sixth_pass``, and its first pass
+left 140 violations (run ``sixth_pass``, second attempt: 460). The stage was
+still routing when this record was written.
 
 What was not run
 ----------------
 
 The top's finish, sign-off and flat timing were not run on this route within
-the session, and its ECO was started but had not ended when this record was
-written. The partition is being built again with the constraints
+the session, and its ECO had not ended when this record was written. The partition is being built again with the constraints
 of commit d8fd387, which changes its timing views, so the top must be built
 again from its floorplan on that partition before a sign-off of both levels
 at one commit.
