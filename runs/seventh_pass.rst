@@ -153,14 +153,15 @@ entries behind ``sym2_*`` and ``sym3_*``, and scan inputs in the drain and the
 combiner. In all it inserted 29 cells and routed 86 nets again. The router's
 first attempt passed pin access without DRT-1231, which had stopped the first
 attempt of every ECO run on the route of run ``sixth_pass``, and its first pass
-left 140 violations (run ``sixth_pass``, second attempt: 460). The stage was
-still routing when this record was written.
+left 140 violations (run ``sixth_pass``, second attempt: 460). In its second
+pass the kernel killed the stage (exit 137) when the machine ran out of its
+47 GB with four flows running at once, so the ECO left no result.
 
 What was not run
 ----------------
 
-The top's finish, sign-off and flat timing were not run on this route within
-the session, and its ECO had not ended when this record was written. The partition is being built again with the constraints
+The top's ECO did not end (above), and its finish, sign-off and flat timing
+were not run on this route. The partition is being built again with the constraints
 of commit d8fd387, which changes its timing views, so the top must be built
 again from its floorplan on that partition before a sign-off of both levels
 at one commit.
