@@ -76,6 +76,8 @@ export PRE_CTS_TCL = $(CARRIER_FLOW)/cts_before.tcl
 export POST_CTS_TCL = $(CARRIER_FLOW)/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Tree buffers in front of a clock gate's clock pin (see cts_after.tcl)
+export CARRIER_CLOCK_DELAYS = u_solver.u_gate_product.u_icg/CLK:2
 
 # Routing
 # Partitions route on M2 to M6 (MAX_ROUTING_LAYER above); the top keeps M7.

@@ -57,6 +57,44 @@ foreach entry $::carrier_memory_clocks {
         [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
 }
 
+# Delay the clock of the gated branches named in CARRIER_CLOCK_DELAYS
+# Each entry is a clock gate's clock pin and a count of tree buffers, put in
+# a chain in front of that pin, next to it. The tree builder balances gated
+# branches against the register tree coarsely: it clocked the solver's
+# product registers 58 ps before the register that launches their 28-level
+# path, which missed setup by 33.5 ps at SS (partition of d8fd387), while
+# every path out of those registers to others kept 86 ps or more at SS and
+# every hold into them 44 ps or more at FF.
+if {![info exists ::env(CARRIER_CLOCK_DELAYS)]} {
+    error "cts_after: CARRIER_CLOCK_DELAYS is not set"
+}
+set delay_buffer [lindex $::env(CTS_BUF_LIST) 0]
+# The memories' clock pins moved above: estimate again, or the resizer stops
+# with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+set microns [$block getDbUnitsPerMicron]
+foreach entry $::env(CARRIER_CLOCK_DELAYS) {
+    if {![regexp {^(.+)/([A-Za-z0-9_]+):([0-9]+)$} $entry -> owner term count] || $count < 1} {
+        error "cts_after: cannot read the clock delay '$entry' (gate/pin:count)"
+    }
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+        error "cts_after: no pin $owner/$term for the clock delay '$entry'"
+    }
+    set box [$inst getBBox]
+    set location [list [expr {double([$box xMin]) / $microns}] [expr {double([$box yMin]) / $microns}]]
+    for {set index 1} {$index <= $count} {incr index} {
+        set net [[$inst findITerm $term] getNet]
+        if {$net eq "NULL"} {
+            error "cts_after: $owner/$term is on no net"
+        }
+        insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins [get_pins $owner/$term] \
+            -location $location -buffer_name clkdelay_${index}_[string map {. _ / _} $owner] \
+            -net_name clkdelay_${index}_[string map {. _ / _} $owner]_net
+    }
+    utl::info FLW 15 "cts_after: $count $delay_buffer in front of $owner/$term"
+}
+
 # Port budgets follow the built tree: read the constraints again, then
 # repair setup and hold on the propagated clock, and legalize.
 set ::clock_tree_built 1
