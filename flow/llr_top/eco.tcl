@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/eco_route.tcl
 
 # Check the settings
 foreach name {ECO_SOURCE ECO_SOURCE_SDC ECO_RESULT ECO_SDC ECO_FUNCTION_MODE ECO_SHIFT_REMOVAL ECO_SLEW_MARGIN ECO_SLEW_BUFFER
@@ -10,6 +11,9 @@ foreach name {ECO_SOURCE ECO_SOURCE_SDC ECO_RESULT ECO_SDC ECO_FUNCTION_MODE ECO
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
+}
+if {![string is integer -strict $::env(ECO_ROUTE_ATTEMPTS)] || $::env(ECO_ROUTE_ATTEMPTS) < 1} {
+  error "eco: ECO_ROUTE_ATTEMPTS must be a count of at least 1"
 }
 
 # Remove an earlier result
@@ -32,19 +36,17 @@ set db [ord::get_db]
 if {[odb::dbBoolProperty_find $block llr_eco_result] ne "NULL"} {
   error "eco: $source.odb is itself an ECO result"
 }
-set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Run the route stage's own hook
 # For the top it checks the keep-out's blockages, sets the layer adjustment
 # and makes detailed_placement give new cells the fence they stand in.
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 
-# Extract a database and annotate every corner
+# Extract and annotate every corner
 # Extraction runs in an openroad process of its own, because
-# extract_parasitics rewrites the wires of the database it reads. Run in this
-# session on the partition, it left the router 335,346 violations 30% into
-# its first pass. ASAP7 has one set of extraction rules, so every corner reads
-# the same SPEF.
+# extract_parasitics rewrites the wires of the database it reads (in this
+# session on the partition it left the router 335,346 violations). ASAP7 has
+# one set of extraction rules, so every corner reads the same SPEF.
 proc eco_extract {database} {
   set spef $::env(OBJECTS_DIR)/$::env(ECO_RESULT).spef
   set script $::env(OBJECTS_DIR)/$::env(ECO_RESULT)_extract.tcl
@@ -64,8 +66,10 @@ proc eco_extract {database} {
 eco_extract $source.odb
 
 # Read the tree stage's constraints again
-# Port budgets count from the registers' mean clock arrival, which the SDC
-# measures on the extracted tree as it is read.
+# Port budgets count from the top registers' mean clock arrival, which the
+# SDC measures on the extracted tree as it is read. The tree stage lines that
+# mean up with the mean over the partitions' registers (cts_after.tcl), so
+# that this view and flat timing count from nearly the same arrival.
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
@@ -78,13 +82,11 @@ if {$::env(ECO_FUNCTION_MODE)} {
 }
 
 # Check removal from the asynchronous reset as the scan shift mode does
-# The flow SDC drops the hold check from rst_n, which is asynchronous to clk in
-# the function mode. In the shift mode the tester drives rst_n in step with
-# clk at a minimum input delay of 0 from the registers' mean clock arrival,
-# and sign-off checks removal at the two flops of the reset synchronizer,
-# which sit later on the tree than the mean: -15.0 ps at SS and -20.2 ps at
-# FF on the routed top (run fifth_pass). The ECO checks it, so that hold
-# repair delays rst_n into those two flops.
+# The flow SDC drops the hold check from rst_n. In the shift mode the tester
+# drives rst_n in step with clk at a minimum input delay of 0, and sign-off
+# checks removal at the two flops of the reset synchronizer, which sit later
+# on the tree than the mean (-20.2 ps at FF on the route of run fifth_pass).
+# The ECO checks it, so that hold repair delays rst_n into those flops.
 if {$::env(ECO_SHIFT_REMOVAL)} {
   unset_path_exceptions -hold -from [get_ports rst_n]
   set removal [llength [find_timing_paths -path_delay min -from [get_ports rst_n] -group_path_count 10]]
@@ -109,7 +111,41 @@ proc eco_report {stage} {
   utl::info FLW 952 "eco: $stage, [sta::max_slew_violation_count] pins over their slew limit"
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
+
+# Report the west and east port paths
+proc eco_port_report {stage} {
+  set inputs [get_ports -filter "direction == input" {sym* harq_*}]
+  set outputs [get_ports -filter "direction == output" {sym* harq_*}]
+  set clock [get_clocks clk]
+  foreach corner $::env(CORNERS) {
+    set figures {}
+    foreach {label type} {"input setup" max "input hold" min "output setup" max "output hold" min} {
+      if {[string match input* $label]} {
+        set ends [find_timing_paths -path_delay $type -from $inputs -to $clock -corner $corner \
+                    -group_path_count 1 -endpoint_path_count 1]
+      } else {
+        set ends [find_timing_paths -path_delay $type -from $clock -to $outputs -corner $corner \
+                    -group_path_count 1 -endpoint_path_count 1]
+      }
+      if {[llength $ends] == 0} {
+        error "eco: no $label path at corner $corner"
+      }
+      set worst ""
+      foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $end startpoint]] \
+                       [get_full_name [get_property $end endpoint]]]
+        }
+      }
+      lappend figures [format "%s %.1f ps (%s to %s)" $label {*}$worst]
+    }
+    utl::info FLW 967 "eco: $stage, corner $corner: [join $figures {, }]"
+  }
+}
+
 eco_report before
+eco_port_report before
 
 # Take out the fillers
 set_dont_use $::env(DONT_USE_CELLS)
@@ -117,20 +153,12 @@ remove_fillers
 
 # Swap the cells of failing paths to SLVT in place
 # A swap between threshold flavours keeps the footprint and the pins, so the
-# nets keep their routes and their extracted parasitics. The resizer's own
-# swaps drop the wires of every net on the cell. On the partition, with no
-# swaps in place, the worst setup slack went from +14.7 ps after repair to
-# -7.8 ps once those nets were routed again. The walk along each path stops
-# at its launching register, so that the clock tree keeps its cells.
-proc eco_barred {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# nets keep their routes and their extracted parasitics, while the resizer's
+# own swaps drop the wires of every net on the cell (on the partition, setup
+# went from +14.7 ps after repair to -7.8 ps once those nets were routed
+# again). The walk along each path stops at its launching register, so that
+# the clock tree keeps its cells.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
   set candidates [dict create]
@@ -153,8 +181,17 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set count 0
   dict for {name master} $candidates {
-    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast] || [eco_barred $fast]
-        || [$db findMaster $fast] eq "NULL" || [[$block findInst $name] isDoNotTouch]} {
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast] || [$db findMaster $fast] eq "NULL"
+        || [[$block findInst $name] isDoNotTouch]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $fast]} {
+        set barred 1
+      }
+    }
+    if {$barred} {
       continue
     }
     replace_cell $name $fast
@@ -195,23 +232,6 @@ proc eco_net_pins {net} {
   lsort $pins
 }
 
-proc eco_signal {net} {
-  expr {[$net getSigType] in {SIGNAL CLOCK}}
-}
-
-proc eco_pin_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  lsort $shapes
-}
-
 set masters [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -225,7 +245,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the changed nets globally as the route stage does
+# Start incremental global routing as the route stage does
 # Each incremental call resets the congestion setting, so -allow_congestion
 # is passed again when the route stage had it.
 set incremental_args {}
@@ -234,8 +254,8 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 }
 log_cmd global_route -start_incremental {*}$incremental_args
 
-# The new cell that drives a pin; insert_buffer appends a number to the name
-# that it is given.
+# Name the new cell that drives a pin
+# insert_buffer appends a number to the name that it is given.
 proc eco_new_driver {pin master} {
   set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   if {[llength $drivers] != 1} {
@@ -248,54 +268,48 @@ proc eco_new_driver {pin master} {
   get_full_name $cell
 }
 
-# Repair slew on the extracted parasitics
+# List the pins near their slew limit on the extracted parasitics
 # repair_design judges slew on its own estimate of each net, which leaves out
-# the wire's degradation of the slew at the far pins: on the routed top (run
-# fifth_pass) it found 13 nets, while the extraction put 44 pins over the
-# 320 ps limit at SS (20 at FF), most of them at the far end of an 81-pin net
-# driven by a BUFx16f. Each pin within ECO_SLEW_MARGIN ps of its limit is
-# counted here from the extracted slews at every corner. When the driver's own
-# pin is among them, a buffer next to the driver takes all of the net's
-# loads; otherwise a buffer at the centre of the pins over the threshold
-# takes those pins. The new nets are routed with the others below.
-proc eco_slew_pins {margin} {
-  # Every pin within margin ps of its limit, worst first
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_count 100000 -digits 3 -no_line_splits
-  set text [sta::redirect_string_end]
-  set pins {}
-  set rows 0
-  set last_slack ""
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} \
-           $line -> pin limit slew slack]} {
-      incr rows
-      set last_slack $slack
-      if {$slack < $margin} {
-        lappend pins $pin
-      }
+# the wire's degradation at the far pins: on the route of run fifth_pass it
+# found 13 nets, while the extraction put 44 pins over the 320 ps limit at SS,
+# most of them at the far end of an 81-pin net driven by a BUFx16f.
+set slew_margin $::env(ECO_SLEW_MARGIN)
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 100000 -digits 3 -no_line_splits
+set text [sta::redirect_string_end]
+set slew_pins {}
+set rows 0
+set last_slack ""
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} \
+         $line -> pin limit slew slack]} {
+    incr rows
+    set last_slack $slack
+    if {$slack < $slew_margin} {
+      lappend slew_pins $pin
     }
   }
-  if {$rows == 0} {
-    error "eco: no pin read from the slew report"
-  }
-  if {$rows >= 100000 && $last_slack < $margin} {
-    error "eco: the slew report stops at 100000 pins, all within the margin"
-  }
-  lsort -unique $pins
+}
+if {$rows == 0} {
+  error "eco: no pin read from the slew report"
+}
+if {$rows >= 100000 && $last_slack < $slew_margin} {
+  error "eco: the slew report stops at 100000 pins, all within the margin"
 }
 
-set slew_margin $::env(ECO_SLEW_MARGIN)
+# Buffer them
+# When the driver's own pin is among them, a buffer next to the driver takes
+# all of the net's loads; otherwise a buffer at the centre of the listed
+# pins takes those pins.
 set slew_buffer [lindex [get_lib_cells */$::env(ECO_SLEW_BUFFER)] 0]
 if {$slew_buffer eq ""} {
   error "eco: no buffer cell $::env(ECO_SLEW_BUFFER) in the libraries"
 }
 set slew_nets [dict create]
-foreach name [eco_slew_pins $slew_margin] {
-  set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  dict lappend slew_nets [get_full_name $net] $name
+foreach name [lsort -unique $slew_pins] {
+  dict lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $name]]] $name
 }
+set microns [$block getDbUnitsPerMicron]
 set slew_index 0
 dict for {net_name names} $slew_nets {
   set net [get_nets $net_name]
@@ -320,12 +334,9 @@ dict for {net_name names} $slew_nets {
   set y 0.0
   foreach name $anchor {
     set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
   }
-  set microns [$block getDbUnitsPerMicron]
   set x [expr {$x / [llength $anchor] / $microns}]
   set y [expr {$y / [llength $anchor] / $microns}]
   incr slew_index
@@ -340,25 +351,22 @@ utl::info FLW 955 "eco: [dict size $slew_nets] nets with pins within $slew_margi
 
 # Repair setup without buffers
 # The resizer judges buffering and buffer removal on the global router's
-# route of a net, and the router keeps none for a net that is routed in
-# detail, so setup repair stopped with RSZ-0074 at the first such move.
+# route of a net, which a net routed in detail has none of, so setup repair
+# stopped with RSZ-0074 at the first such move.
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -verbose
 
 # Repair hold at each endpoint
 # The resizer's hold repair puts a delay cell where one serves the most
-# endpoints, and times its new nets without wires. On the routed top of run
-# fifth_pass it put an HB4xp67 on the load enable of the combiner's output
-# registers, in front of 7 loads: back from routing, the cell had 185 ps of
-# slew and 207 ps of delay at SS, and 7 endpoints missed setup by 54 to 61 ps,
-# both with a hold margin of 10 ps and with 4 ps and 40 ps of setup margin.
-# Here each endpoint whose hold slack is under ECO_HOLD_MARGIN ps at some
-# corner gets a delay cell of its own in front of its pin, next to it, which
-# drives that pin only, and only while the endpoint's setup slack is at least
-# ECO_HOLD_SETUP_MARGIN ps. The smallest of HB1xp67 to HB4xp67 that brings
-# the endpoint to the margin is kept; where HB4xp67 is not enough, a later
-# round puts a second cell in front of the first. HB cells are barred with
-# every *xp* cell by the shared list and are freed for this repair only.
+# endpoints and times its new net without wires: on the route of run
+# fifth_pass it put an HB4xp67 in front of the load enable of 7 combiner
+# output registers, which came back from routing with 207 ps of delay and
+# left them 54 to 61 ps short of setup. Here each endpoint under
+# ECO_HOLD_MARGIN ps of hold slack at some corner gets the smallest of
+# HB1xp67 to HB4xp67 that brings it to the margin, in front of its own pin,
+# while its setup slack is at least ECO_HOLD_SETUP_MARGIN ps. Where HB4xp67
+# is not enough, a later round puts a second cell in front of the first. The
+# shared list bars HB cells with every *xp* cell, and they are freed here only.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 set hold_masters {}
@@ -371,12 +379,13 @@ foreach size {1 2 3 4} {
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
+# Worst slack at a pin over every clock
 proc eco_endpoint_slack {pin min_max} {
-  set ends [find_timing_paths -path_delay $min_max -to $pin -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    return 1e30
+  set worst 1e30
+  foreach end [find_timing_paths -path_delay $min_max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
   }
-  sta::time_sta_ui [[lindex $ends 0] slack]
+  return $worst
 }
 
 set hold_index 0
@@ -388,6 +397,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set pin [lindex [[$path_end path] pins] 0]
     dict set endpoints [get_full_name $pin] $pin
   }
+
   # The path ends of the search above are gone once timing is queried again
   set count 0
   dict for {name pin} $endpoints {
@@ -404,8 +414,8 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
     incr hold_index
     set buffer eco_hold_$hold_index
     insert_buffer -buffer_cell [lindex $hold_masters 0] -load_pins $pin -location [list $x $y] \
@@ -434,6 +444,7 @@ dict for {name reason} $hold_skipped {
 }
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+eco_port_report repaired
 
 # Legalize only new and resized cells
 set locked {}
@@ -457,13 +468,25 @@ check_placement -verbose
 # Find the nets whose pins changed or moved
 # A resized cell whose new master has the same pin shapes, on the same spot,
 # leaves its nets' routes valid.
+proc eco_pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+
 set inserted 0
 set resized 0
 set moved 0
 set touched [dict create]
 set footprints {}
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -500,67 +523,13 @@ foreach net [$block getNets] {
 }
 utl::info FLW 940 "eco: $inserted cells inserted, $resized resized, $removed removed, $moved moved"
 
-# Find the routed nets that run over a box
-# Returns the nets of at most max_pins pins with a wire shape on routing level
-# top_level or below that overlaps one of the boxes. A net's pins bound its
-# wires to within a few um, which skips most nets before their shapes are read.
-proc eco_nets_over {boxes top_level max_pins} {
-  set block [ord::get_db_block]
-  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set walker [odb::dbWirePathItr]
-  set found {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || ![eco_signal $net]
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} {
-      continue
-    }
-    set pins [$net getTermBBox]
-    set near {}
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$pins xMin] - $reach <= $x1 && [$pins xMax] + $reach >= $x0
-          && [$pins yMin] - $reach <= $y1 && [$pins yMax] + $reach >= $y0} {
-        lappend near $box
-      }
-    }
-    if {[llength $near] == 0} {
-      continue
-    }
-    set hit 0
-    $walker begin $wire
-    while {!$hit && [$walker getNextPath $path]} {
-      while {!$hit && [$walker getNextShape $shape]} {
-        if {[[$shape cget -layer] getRoutingLevel] > $top_level} {
-          continue
-        }
-        set figure [$shape cget -shape]
-        foreach box $near {
-          lassign $box x0 y0 x1 y1
-          if {[$figure xMin] < $x1 && [$figure xMax] > $x0 && [$figure yMin] < $y1 && [$figure yMax] > $y0} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
 # Take in the small nets that run over new and moved cells
-# The legalizer puts a cell where other nets' wires may run on M1 and M2, and
-# the router keeps those wires in its first passes. On the partition an
-# upsized cell moved 0.65 um and one row under a three-pin net routed on M2,
-# and one short between that net and the cell's own net stayed for 30
-# passes. Larger nets stay routed: unrouted as well, fanout and scan enable
-# nets of 47 to 76 pins came back with 25 violations that three attempts did
-# not clear.
+# The legalizer puts a cell where other nets' wires may run on M1 and M2,
+# and the router keeps those wires in its first passes: on the partition one
+# short between a three-pin net on M2 and an upsized cell's own net stayed
+# for 30 passes. Larger nets stay routed, because fanout and scan enable nets
+# of 47 to 76 pins unrouted as well came back with 25 violations that three
+# attempts did not clear.
 set small_net_pins 4
 set over 0
 foreach net [eco_nets_over $footprints 2 $small_net_pins] {
@@ -584,160 +553,9 @@ utl::info FLW 941 "eco: [dict size $touched] nets changed, $unrouted of them sti
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_RESULT)_congestion.rpt
 
-# Lift the non-default rules of routed nets while the router runs
-# The clock nets' double spacing held 549 violations on M1 and M2 for 60
-# passes on the partition, between new wires and clock wires that stay, most
-# of them at the pins of cells next to the new ones. Every rule returns after
-# routing. A net to be routed keeps its rule.
-set rules [dict create]
-proc eco_lift_rules {} {
-  global rules
-  set open 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![eco_signal $net]} {
-      continue
-    }
-    # A net with one pin, such as an unread bank output bit, has no route
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      incr open
-      if {[llength [$net getGuides]] == 0} {
-        error "eco: net [$net getName] has neither wires nor guides"
-      }
-      if {[dict exists $rules [$net getName]]} {
-        $net setNonDefaultRule [dict get $rules [$net getName]]
-        dict unset rules [$net getName]
-      }
-    } elseif {[$net getNonDefaultRule] ne "NULL"} {
-      dict set rules [$net getName] [$net getNonDefaultRule]
-      $net setNonDefaultRule NULL
-    }
-  }
-  utl::info FLW 946 "eco: $open nets to route, [dict size $rules] routed nets without their non-default rule"
-}
-
-# Read the boxes and the nets of the router's violations
-proc eco_violations {report} {
-  set boxes {}
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach item [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $item -> name]} {
-          lappend nets $name
-        }
-      }
-    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
-                 $line -> x0 y0 x1 y1]} {
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-  }
-  close $file
-  list $boxes [lsort -unique $nets]
-}
-
-# Route in detail
-# The router keeps the wires of every routed net and routes the nets without
-# wires. It can stop with DRT-1231 on a pin without an access point next to a
-# new cell, on a net that the ECO did not touch, or leave a violation that its
-# passes do not clear. The nets named in either, and the small nets that run
-# within 0.5 um of a violation, are then unrouted as well and the router runs
-# again.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-set microns [$block getDbUnitsPerMicron]
-set attempts $::env(ECO_ROUTE_ATTEMPTS)
-file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/$::env(ECO_RESULT)_drc_*.rpt]
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  eco_lift_rules
-  set drc_report $::env(REPORTS_DIR)/$::env(ECO_RESULT)_drc_$attempt.rpt
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route -output_drc $drc_report {*}$route_args -verbose 1} message]
-  set output [utl::teeStringEnd]
-
-  # Find the nets to route again
-  set again [dict create]
-  if {$failed} {
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-      set split [string last / $pin]
-      set owner [string range $pin 0 [expr {$split - 1}]]
-      set term [string range $pin [expr {$split + 1}] end]
-      if {$owner eq "PIN"} {
-        set net [[$block findBTerm $term] getNet]
-      } else {
-        set inst [$block findInst $owner]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {\\ {}} $owner]]
-        }
-        set net [[$inst findITerm $term] getNet]
-      }
-      dict set again [$net getName] "DRT-1231 at $pin"
-    }
-    if {[dict size $again] == 0} {
-      error "eco: detailed routing failed: $message"
-    }
-  } elseif {[file exists $drc_report]} {
-    lassign [eco_violations $drc_report] boxes names
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [eco_signal $net]} {
-        dict set again $name "a violation"
-      }
-    }
-    set margin [expr {0.5 * $microns}]
-    set areas [lmap box $boxes {
-      lmap value $box delta [list -$margin -$margin $margin $margin] {
-        expr {round($value * $microns + $delta)}
-      }
-    }]
-    if {[llength $areas] > 0} {
-      foreach net [eco_nets_over $areas 3 $small_net_pins] {
-        if {![dict exists $again [$net getName]]} {
-          dict set again [$net getName] "a wire near a violation"
-        }
-      }
-    }
-  }
-  if {[dict size $again] == 0 || $attempt == $attempts} {
-    break
-  }
-
-  # Unroute them
-  dict for {name reason} $again {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 942 "eco: $reason, net $name unrouted for attempt [expr {$attempt + 1}]"
-  }
-}
-if {$failed} {
-  error "eco: detailed routing failed after $attempt attempts: $message"
-}
-
-# Give the non-default rules back
-dict for {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule $rule
-}
-
-# Stop on any violation the router left
-if {![file exists $drc_report]} {
-  error "eco: the router wrote no report $drc_report"
-}
-set file [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $file]]
-close $file
-utl::info FLW 943 "eco: detailed routing left $violations violations after $attempt attempts"
+# Route them and stop on any violation left
+lassign [eco_route $::env(ECO_RESULT) $::env(ECO_ROUTE_ATTEMPTS) $::env(ECO_ROUTE_ITERATIONS) $small_net_pins] \
+  violations drc_report
 if {$violations > 0} {
   error "eco: detailed routing left $violations violations (see $drc_report), no result written"
 }
@@ -760,11 +578,12 @@ write_db $routed
 eco_extract $routed
 eco_report after
 
+eco_port_report after
+
 # Mark and write the result
 # Each file is written under a temporary name and renamed, so that an
-# interrupted run leaves no result that the finish stage could take.
-# The SDC is the source's own, as the cleanup's is: the ECO changes no
-# constraint, and the finish stage then reads the route stage's SDC.
+# interrupted run leaves no result that the finish stage could take. The SDC
+# is the source's own, because the ECO changes no constraint.
 odb::dbBoolProperty_create $block llr_eco_result 1
 file copy -force $source_sdc $result.sdc.part
 write_db $result.odb.part
