@@ -9,10 +9,11 @@ In function it runs at 1.125 GHz (889 ps), and in scan shift at 100 MHz. The
 top tree runs north in the channel between the west and middle partition
 columns to the spine, and from there to the four partition clock pins, the
 top's own registers and the two banks. Each partition has its own tree from
-its clock pin, so the top tree is balanced against the insertion delay that
-the partition's timing view gives. A path between a top register and a
-partition register is timed flat at sign-off, and the registers at both ends
-of every boundary path must lie within 30 ps of the mean clock arrival.
+its clock pin, so the top tree is balanced against the clock arrival at the
+partition's registers, which is measured on the routed partition. A path
+between a top register and a partition register is timed flat at sign-off,
+and the registers at both ends of every boundary path must lie within 30 ps
+of the mean clock arrival.
 
 SRAM clock pins join the register tree of their level. They get no separate
 macro tree, because a macro tree clocks the SRAMs well before the registers
@@ -40,9 +41,9 @@ pin:
   with clock wires estimated on M5. It covers the top's own registers and its
   clock gates, and the builder balances the gated branches against the free
   ones.
-* Each bank gets a leaf buffer of its own next to its clock pin, fed from the
-  net one level above the nearest leaf buffer of the register tree, so that
-  the bank is clocked near the mean arrival.
+* Each bank gets a leaf buffer of its own next to its clock pin. It hangs on
+  the net that feeds the buffer driving the nearest leaf buffer of the
+  register tree, so that the bank is clocked near the mean arrival.
 * The four partition pins get a branch of their own, an H of four buffers: a
   trunk buffer in the column channel, a splitter at mid-spine, and one buffer
   for each pair of pins. The east buffer stands west of the keep-out, and the
@@ -54,20 +55,26 @@ own, so ``flow/llr_top/cts_before.tcl`` takes their clock pins off the clock
 net, and ``cts_after.tcl`` builds the bank leaves and the partition branch once
 the register tree stands.
 
-A partition clocks its port registers some time after its pin, so its pin
-must be clocked that much before the top's registers. That time is measured on
-the routed partition with its extracted parasitics, one corner a session, by
-``flow/llr_top/port_arrival.tcl``, which writes the mean arrival at the
-registers on the partition's function ports beside the views (263.9 ps at SS
-and 141.2 ps at FF over 57 registers, run ``second_pass``). The view's own
-``max_clock_tree_path`` is the latest of all the partition's registers, 276 ps
-at SS, and would clock the top's registers late against the port registers.
+A partition clocks its registers some time after its pin, so its pin must be
+clocked that much before the top's registers. That time is measured on the
+routed partition with its extracted parasitics, one corner a session, by
+``flow/llr_top/port_arrival.tcl``. It writes two means beside the views: the
+arrival at the registers on the partition's function ports, and the arrival
+over all of the partition's registers and memories (run ``seventh_pass``:
+263.9 ps at SS and 141.2 ps at FF at the port registers, 247.2 and 128.1 ps
+over all 3,927 registers). The top's tree is lined up with the second,
+because flat timing counts the port budgets from the mean arrival over both
+levels. The view's own ``max_clock_tree_path`` is the latest of all the
+partition's registers (276 ps at SS in run ``second_pass``) and would clock
+the top's registers late.
+
 ``cts_after.tcl`` compares the mean arrival at the top's registers with the
-arrival at the partition pins plus the port registers' arrival, at SS and at
-FF, and adds buffers at the head of the branch or between the port buffer and
-the register tree until the mean of the two corners' gaps is within 9 ps. The
-partition's tree scales less between SS and FF than the top's, so one corner
-is left a little early and the other a little late.
+arrival at the partition pins plus the partitions' mean register arrival, at
+SS and at FF. It adds buffers at the head of the branch or between the port
+buffer and the register tree until the mean of the two corners' gaps is
+within 9 ps. The partition's tree scales less between SS and FF than the
+top's, so one corner is left a little early and the other a little late (run
+``seventh_pass``: +14.8 ps at SS and -1.7 ps at FF).
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free so that shift paths
 get hold repair. The top's chains keep the registers of each clock net
@@ -78,21 +85,40 @@ setup checks from ``scan_en``: at 889 ps the scan enable tree to 6,800
 registers missed setup by 1.4 ns, and the repair ran out of buffers. Both exist
 only in scan modes at 10 ns, where sign-off times them.
 
+Partition clock tree
+--------------------
+
+The partition's register tree is built by the flow's tree builder from BUFx12
+cells, with clock wires estimated on M5. ``flow/llr_carrier/cts_before.tcl``
+takes the two window memories' clock pins off the clock net, and
+``cts_after.tcl`` hangs each of them on the leaf net of the ungated register
+tree whose buffer lies nearest to its pin.
+
+The tree builder balances a gated branch against the register tree only
+coarsely, and it clocked the solver's product register well before
+``u_read.solver_half``, which launches the long path into that register.
+``cts_after.tcl`` therefore puts two BUFx12 in a chain in front of the clock
+pin of ``u_solver.u_gate_product.u_icg`` before timing repair. The pin and the
+count are set by ``CARRIER_CLOCK_DELAYS`` in ``flow/llr_carrier/config.mk``.
+No recorded run has built the partition with these buffers yet.
+
 Clock gates
 -----------
 
 Clock gates are ICGx1 cells behind the wrapper ``llr_clk_gate``, with the
 test enable tied to ``scan_en``. They sit only on interior register banks that
-hold still for a whole pass or between symbols of a code: the holding
-register, the lane pipelines, the staging words and the combiner datapath.
+load on an enable. In the partition these are the symbol queue's entries, the
+holding register, the memory write and read data registers, the moment, lane
+and correlator pipelines and the solver's registers. In the top they are the
+staging words, the drain queue's entries and the combiner's sum register.
 The wrapper opens the gate while the synchronized reset is asserted, so the
 gated registers take their reset value like every other register.
 
 Port registers on both sides of every partition boundary and at the top's
 ports are never gated, and neither are valid and flag registers. They use
-load enables instead. An ICGx1 adds 34 to 53 ps of insertion delay at SS,
-which would take a port register outside the 30 ps window around the mean
-arrival.
+load enables instead. An ICGx1 adds 34 to 53 ps of insertion delay at SS
+(design review, DR-11), which would take a port register outside the 30 ps
+window around the mean arrival.
 
 Reset
 -----

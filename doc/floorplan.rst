@@ -14,7 +14,9 @@ Every coordinate below is computed by ``flow/llr_top/geometry.tcl`` from the
 partition's LEF view and the bank's LEF view, so you never type an outline
 twice. When the partition outline changes, the top floorplan follows on its
 next run, and the log of ``make top-floorplan`` prints the new die. The
-figures here belong to a partition outline of 123.12 x 84.78 um.
+outlines and coordinates here belong to a partition outline of 123.12 x
+84.78 um and are those of the floorplan of run ``first_pass``, which every
+later run has kept.
 
 Outlines
 --------
@@ -206,14 +208,16 @@ South       M5       clock, reset, scan enable, test mode and the 20 chain
 
 Each pin is 96 nm long, as wide as the layer's wires, and centred on a track.
 The east pins reach the combiner over the banks on M5 to M7, because the banks
-block only M1 to M4. They spread over most of the east edge, so that the
-combiner's registers spread along the banks' west edges. Packed at 0.192 um
+block only M1 to M4. Since run ``second_pass`` they spread over most of the
+east edge, so that the combiner's registers spread along the banks' west
+edges. Packed at 0.192 um
 around mid-height, every east wire ran through the gap between the banks, and
 global routing overflowed there (run ``first_pass``).
 
 The top routes signals on M2 to M7, clocks on M4 to M7, and M8 and M9 carry
-only supplies. Global routing derates M2 and M3 by 15% and M4 to M7 by 10%,
-in place of the platform's 25% on every layer, with which 222 tracks still
+only supplies. Global routing holds back 60% of M2, 50% of M3 and 20% of M4
+to M7 (``flow/llr_top/route_before.tcl``), so that the lower layers keep room
+for pin access. With the platform's 25% on every layer, 222 tracks had
 overflowed in the gap between the banks (run ``second_pass``).
 
 Power grid
@@ -249,9 +253,10 @@ Clock
 The clock pin is in the middle of the south pins in the column channel. The
 channel stays free of fences, so the partition branch of the tree runs north
 in it to the spine and from there to the four partition clock pins. The
-register tree and the banks' leaf buffers hang on the same port buffer.
+register tree and the partition branch start from one buffer next to the
+clock pin, and each bank's leaf buffer hangs on the register tree.
 :doc:`clocking` describes the tree and how the partitions are clocked ahead of
-the top's registers by their insertion delay.
+the top's registers by the clock arrival at their own registers.
 
 Tree and repair buffers join no fence, and the flow legalizes right after the
 tree builder and after each repair. ``flow/llr_top/cts_legalize.tcl`` therefore
@@ -261,15 +266,25 @@ stand over a macro or the keep-out along the line to their loads until they
 are clear of it, and gives every cell of no group the fence it then stands in.
 
 The tree builder moves each clock gate to the centre of its sinks' box. The
-packer's staging slots hold one LLR bit of every beat side by side, so the
-sinks of all 64 staging gates share nearly one centre, and the gates and the
-root buffers of their trees would stack in one square of the packer's fence.
-``flow/llr_top/cts_before.tcl`` therefore holds each gate whose sinks' centre
-has seven or more other gates' centres within a 15 um square where placement
-put it, next to its enable logic, while the tree is built. After the tree,
-``flow/llr_top/cts_spread.tcl`` gives every cell in and around a 5 um square
-that cells cover to more than 80% two more sites of padding on each side and
-legalizes again (run ``fifth_pass``).
+packer's staging slots gather around the write register of their LLR bit, and
+with the 240 write registers in no order the slots of one beat (one clock
+gate) spread over the whole fence. The sinks of all 64 staging gates then
+shared nearly one centre, and the gates and the root buffers of their trees
+stacked in one square of the packer's fence (runs ``fourth_pass`` and
+``fifth_pass``). Two steps keep them apart:
+
+* ``flow/llr_top/packer_order.tcl`` places the write registers in two columns
+  at the fence's east edge, bit 0 at the bottom and bit 239 at the top, and
+  holds them while the global placer runs. The slots of one beat then share
+  one band of the fence (run ``packer_order``: 35.1 x 9.0 um on average,
+  against 30.9 x 41.1 um).
+* ``flow/llr_top/cts_before.tcl`` holds each gate whose sinks' centre has
+  seven or more other gates' centres within a 15 um square where placement
+  put it, next to its enable logic, while the tree is built.
+
+After the tree, ``flow/llr_top/cts_spread.tcl`` gives every cell in and
+around a 5 um square that cells cover to more than 80% two more sites of
+padding on each side and legalizes again (run ``fifth_pass``).
 
 Routing and finish
 ------------------
@@ -288,27 +303,39 @@ With the packer's write register in bit order and 60% and 50% of M2 and M3
 held back in global routing, the route of run ``seventh_pass`` needed five
 passes and 1 h 25 min to end clean.
 
-``make top-eco`` repairs timing and slew on the route stage's database
-(``flow/llr_top/eco.tcl``), timed on a fresh extraction of it at SS and FF.
-It swaps the cells of paths within 10 ps of failing setup to SLVT in place,
-which keeps every route; puts a buffer in front of the pins whose extracted
-slew comes within 20 ps of the 320 ps limit, next to the driver when the
-driver's own pin is among them and at the centre of those pins otherwise;
-resizes for setup without new buffers, and gives each endpoint under 4 ps
-of hold slack an HB delay cell of its own in front of its pin, the smallest
-that brings it to 4 ps, while the endpoint keeps at least 40 ps of setup
-slack. (The resizer's own hold repair put a delay cell on the load enable of
-the combiner's output registers, shared by setup-critical paths, and left
-setup at -61 ps once routed.) Hold there includes the scan shift mode's removal check from
+``make top-eco`` (``mk/eco.mk``) repairs timing and slew on the route stage's
+database with ``flow/llr_top/eco.tcl``, timed on a fresh extraction of it at
+SS and FF. Hold there includes the scan shift mode's removal check from
 ``rst_n`` into the reset synchronizer, which the flow's function-mode SDC
-drops. Only new and resized cells are legalized, and the nets whose pins
-changed or moved and the small nets over new cells are routed again. Its
-routing loop also unroutes the nets of every violation that the router
-leaves, the route stage's included, with the small nets next to them, and
-routes them again; the stage writes a result only when routing is clean.
-``make top-final`` takes the ECO's result; with ``TOP_FINAL_FROM=clean`` it
-takes the cleanup's, and with ``TOP_FINAL_FROM=route`` the route's own
-database, violations included.
+drops. The stage runs these steps:
+
+* It swaps the cells of paths within 10 ps of failing setup to SLVT in place,
+  which keeps every route.
+* It puts a BUFx6f in front of the pins whose extracted slew comes within
+  20 ps of the 320 ps limit, next to the driver when the driver's own pin is
+  among them and at the centre of those pins otherwise.
+* It resizes for setup without new buffers.
+* It gives each endpoint under 4 ps of hold slack an HB delay cell of its own
+  in front of its pin, the smallest that brings it to 4 ps, while the
+  endpoint keeps at least 40 ps of setup slack. The resizer's own hold repair
+  had put a delay cell on the load enable of the combiner's output registers,
+  shared by setup-critical paths, and left setup at -61.1 ps once routed (run
+  ``sixth_pass``).
+* It legalizes only new and resized cells, and unroutes the nets whose pins
+  changed or moved and the small nets over new or moved cells.
+
+The routing loop is in ``flow/llr_top/eco_route.tcl``. The router keeps the
+wires of every net that was not unrouted. When it stops with DRT-1231 on a
+pin without an access point, or leaves violations (the route stage's own
+included), the nets named there and the small nets within 0.5 um of a
+violation are unrouted as well, and the router runs again, up to three
+attempts in all. While it runs, the routed nets give up their non-default
+rules, which would otherwise hold violations against the new wires, and they
+get them back afterwards. The stage reports the worst west and east port
+paths at each corner before, after repair and after routing, and writes a
+result only when routing is clean.
+``make top-final`` takes the ECO's result, and with ``TOP_FINAL_FROM=route``
+the route's own database, violations included.
 
 The finish stage streams the GDS with the routed partition's own GDS
 (``6_final.gds`` of ``llr_carrier``) merged into its four instances. The kit
@@ -373,7 +400,8 @@ path at the crossing pin. The top's side took up to 218 ps against budgets of
 60 ps of room for the ECO and a new placement, rounded up to 10 ps. The
 partition keeps the rest, which still leaves it more than 350 ps.
 
-Setup, SS, in ps:
+Setup at SS in ps, from flat timing of run ``sixth_pass`` (the top side of
+``scan_*`` from that of run ``seventh_pass``, see below):
 
 ==================  ==========  ===============  ==========  =============
 Ports               Top side    Partition side   Budget B    Partition
@@ -403,7 +431,7 @@ time by which that side clears the split, so a negative top margin on an
 output means that the top's capture register needs the pin held past the
 mean arrival plus 8 ps.
 
-Hold, margins at m = 0, in ps:
+Hold, margins at m = 0 in ps, from flat timing of run ``sixth_pass``:
 
 ==================  ========  ============  ========  ============  ========
 Ports               Top SS    Partition SS  Top FF    Partition FF  Minimum
@@ -448,10 +476,12 @@ do, except where a port runs straight to the top's pins (``rst_n``,
 minimum of -50 ps in scan shift.
 
 The budgets are in ``constraints/llr_carrier/budgets.tcl`` as ``{min max}``
-pairs, and ``signoff/llr_carrier.toml`` holds the partition's sign-off to the
-same figures. ``make top-report`` measures the top's side of every port group
-on the placed top and prints it beside its budget, and ``make flat-timing``
-compares both sides with the budgets on the routed levels.
+pairs. Sign-off times the partition with them and checks them against the
+port entries of ``signoff/llr_carrier.toml``, which hold the same figures in
+both modes and which the SDC must not undercut. ``make
+top-report`` measures the top's side of every port group on the placed top
+and prints it beside its budget, and ``make flat-timing`` compares both sides
+with the budgets on the routed levels.
 
 Floorplan checks
 ----------------

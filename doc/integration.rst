@@ -71,7 +71,8 @@ Power
 
 The supply pins of the block are its M9 straps: 15 for VDD and 15 for VSS,
 each 1.6 um wide and running over the whole core height (y = 1.071 to
-231.939 um). They repeat at 21.6 um, with their left edges as follows:
+231.939 um in the routed database of run ``sixth_pass``). They repeat at
+21.6 um, with their left edges as follows:
 
 * VSS at x = 4.28 + 21.6 n um, n = 0 to 14
 * VDD at x = 7.48 + 21.6 n um, n = 0 to 14
@@ -86,10 +87,12 @@ them as ideal. The drop of your own grid up to those pins is not in the
 figures below.
 
 Static IR drop adds across the levels, so the 3% limit per rail is shared
-out as 1% inside a partition and 2% in the top:
+out as 1% inside a partition and 2% in the top. The drops below are
+estimates, because they rest on assumed memory power and on typical-only
+memory models (see below):
 
 =============  ======  ================================================  ==============
-Level          Limit   Measured                                          Run
+Level          Limit   Estimate                                          Run
 =============  ======  ================================================  ==============
 Partition      1%      0.323%                                            ``first_pass``
 Top            2%      1.578% on VDD (11 mV), 1.517% on VSS (10.6 mV)    ``sixth_pass``
@@ -97,7 +100,8 @@ Together       3%      1.901% (``make check-ir-share``)                  ``sixth
 =============  ======  ================================================  ==============
 
 The top's worst points on both rails lie over ``u_carrier0``, at
-(63.72, 188.547) um on VDD and (63.72, 188.163) um on VSS.
+(63.72, 188.547) um on VDD and (63.72, 188.163) um on VSS (run
+``sixth_pass``).
 
 The drop follows from the power that sign-off computes at the typical corner
 from the activity of the top bench's workload run. It reads 110.89 mW for the
@@ -122,9 +126,10 @@ generated clock and no clock output.
 
 The port budgets below count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin, so you must balance your tree to those
-registers. In the tree of run ``third_pass`` their mean arrival was 492.6 ps
-at SS and 264.7 ps at FF after the pin. Run ``fifth_pass`` rebuilt the tree,
-and run ``sixth_pass`` kept it, but neither record gives its arrival.
+registers. In the tree of run ``seventh_pass``, the flow's present tree, their
+mean arrival was 475.9 ps at SS and 253.6 ps at FF after the pin. The layout
+of run ``sixth_pass`` has the older tree of run ``fifth_pass``, whose arrival
+neither record gives.
 
 ``rst_n`` is asynchronous to ``clk`` and feeds only the two-flop synchronizer
 ``u_reset_sync``, which sits next to the pin. In function mode its input is
@@ -271,9 +276,18 @@ blocks also break. The PDK has no antenna rules, so no antenna check was made.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS (runs ``first_pass`` and ``sixth_pass``), but the
-block is not signed off, because flat timing across the hierarchy is still
-open in ``signoff/pending``. Flat timing of run ``sixth_pass`` reads hold at
--2.1 ps at FF from the west input ``sym3_i[7]`` to the parser's skid entries
-of carrier 3, against the minimum input delay of 0. The ECO's timing of the
-top alone read that path at +4.4 ps.
+The layout in these notes, the top of run ``sixth_pass`` on the partition of
+run ``first_pass``, gave SIGNOFF PASS at both levels, but the block is not
+signed off. Flat timing across the hierarchy and the ECO's own timing view
+are open in ``signoff/pending``. Flat timing of run ``sixth_pass`` reads hold
+at -2.1 ps at FF from the west input ``sym3_i[7]`` to the parser's skid
+entries of carrier 3, against the minimum input delay of 0. The ECO's timing
+of the top alone read that path at +4.4 ps.
+
+Since run ``sixth_pass`` the partition's port budgets, constraints and clock
+tree and the top's placement, clock tree, repair on the global routes and ECO
+have changed. The partition of run ``seventh_pass`` gave SIGNOFF PASS to the
+budgets of commit e4d4ba9, and the top of that run was routed clean but has
+no ECO result, finish or sign-off. Both levels must therefore be built again
+and signed off at one commit, and the figures of these notes will change with
+that run.

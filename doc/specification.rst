@@ -211,10 +211,11 @@ is 1,200 / L cycles. Under sustained input at one symbol per cycle a window
 closes every 480 cycles, so at L = 1 the read side sets the rate and the
 credit flow holds back the despreader.
 
-Trial synthesis of the partition gave 32,300 cells at L = 1 and 42,800 at
-L = 2, against a plan of 26,000. The design uses L = 1, the value nearest the
-plan, and the partition's planned size is corrected to 32,000 cells. The
-top's own logic is about 16,000 cells.
+Trial synthesis of the partition (run ``trial``) gave 32,473 cells at L = 1
+and 43,583 at L = 2, against a plan of 26,000. The design uses L = 1, the
+value nearest the plan, and the partition's planned size is corrected to
+32,000 cells. The top's own logic synthesized to 16,042 cells in the same
+run.
 
 The combine latency is counted from the cycle in which a stored beat that
 answers a header is taken on ``harq_in`` to the cycle in which its combined beat is offered on
@@ -238,7 +239,7 @@ register outputs (``llr_port_slice``), because the top placement of run
 ``trial`` left no margin on the 470 ps output budget.
 
 The frozen partition netlist has 32,471 cells in sign-off's count of the
-synthesized netlist (LANES = 1, both macros included). Its outline follows
-from it at 54% starting utilization (53.95% by ``make carrier-utilization``)
-and stays at 123.12 x 84.78 um. The top's die follows from the outline, as
-:doc:`floorplan` derives it.
+synthesized netlist (LANES = 1, both macros included, run ``first_pass``). Its
+outline follows from it at 54% starting utilization (53.95% by ``make
+carrier-utilization`` in run ``first_pass``) and stays at 123.12 x 84.78 um.
+The top's die follows from the outline, as :doc:`floorplan` derives it.
