@@ -95,12 +95,53 @@ takes the two window memories' clock pins off the clock net, and
 tree whose buffer lies nearest to its pin.
 
 The tree builder balances a gated branch against the register tree only
-coarsely, and it clocked the solver's product register well before
-``u_read.solver_half``, which launches the long path into that register.
-``cts_after.tcl`` therefore puts two BUFx12 in a chain in front of the clock
-pin of ``u_solver.u_gate_product.u_icg`` before timing repair. The pin and the
-count are set by ``CARRIER_CLOCK_DELAYS`` in ``flow/llr_carrier/config.mk``.
-No recorded run has built the partition with these buffers yet.
+coarsely. In the partition built on the constraints of commit d8fd387 it
+clocked the solver's product registers at 242 ps at SS, 58 ps before
+``u_read.solver_half`` (300 ps), which launches their 28-level path, and that
+path missed setup by 33.5 ps. ``cts_after.tcl`` therefore puts tree buffers
+(BUFx12) in a chain in front of the clock pin of the gates listed in
+``CARRIER_CLOCK_DELAYS`` (``flow/llr_carrier/config.mk``), before timing
+repair. Each count was chosen from that partition's routed timing, per gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Buffers
+     - Setup into its registers (ps, SS)
+     - Setup out to other registers (ps, SS)
+     - Hold into its registers (ps, FF)
+   * - ``u_solver.u_gate_product.u_icg``
+     - 2
+     - -33.5
+     - 86.4
+     - 6.0
+   * - ``u_moments.g_s2[1].u_gate.u_icg``
+     - 2
+     - -7.3
+     - 97.3
+     - 15.0
+   * - ``u_moments.g_s4[0].u_gate.u_icg``
+     - 1
+     - -3.6
+     - 39.0
+     - 11.8
+   * - ``u_moments.g_s4[1].u_gate.u_icg``
+     - 1
+     - -1.6
+     - 45.6
+     - 10.5
+   * - ``u_solver.u_multiplier.u_gate_operand.u_icg``
+     - 1
+     - 1.3
+     - 67.1
+     - 11.6
+
+One BUFx12 adds about 23 ps at SS, and each branch keeps its paths out to
+other registers positive with it. Hold into the delayed registers is on their
+scan inputs, which the flow's hold repair fixes in scan shift. With the
+product gate's two buffers alone the rebuilt partition still missed setup by
+12.6 ps (run ``eighth_pass``).
 
 Clock gates
 -----------

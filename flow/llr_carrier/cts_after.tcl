@@ -77,7 +77,11 @@ foreach entry $::env(CARRIER_CLOCK_DELAYS) {
     if {![regexp {^(.+)/([A-Za-z0-9_]+):([0-9]+)$} $entry -> owner term count] || $count < 1} {
         error "cts_after: cannot read the clock delay '$entry' (gate/pin:count)"
     }
+    set escaped [string map {[ \\[ ] \\]} $owner]
     set inst [$block findInst $owner]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $escaped]
+    }
     if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
         error "cts_after: no pin $owner/$term for the clock delay '$entry'"
     }
@@ -88,9 +92,9 @@ foreach entry $::env(CARRIER_CLOCK_DELAYS) {
         if {$net eq "NULL"} {
             error "cts_after: $owner/$term is on no net"
         }
-        insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins [get_pins $owner/$term] \
-            -location $location -buffer_name clkdelay_${index}_[string map {. _ / _} $owner] \
-            -net_name clkdelay_${index}_[string map {. _ / _} $owner]_net
+        set name clkdelay_${index}_[string map {. _ / _ [ _ ] _} $owner]
+        insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins [get_pins $escaped/$term] \
+            -location $location -buffer_name $name -net_name ${name}_net
     }
     utl::info FLW 15 "cts_after: $count $delay_buffer in front of $owner/$term"
 }
