@@ -139,9 +139,17 @@ repair. Each count was chosen from that partition's routed timing, per gate:
 
 One BUFx12 adds about 23 ps at SS, and each branch keeps its paths out to
 other registers positive with it. Hold into the delayed registers is on their
-scan inputs, which the flow's hold repair fixes in scan shift. With the
-product gate's two buffers alone the rebuilt partition still missed setup by
-12.6 ps (run ``eighth_pass``).
+scan inputs, which the flow's hold repair fixes in scan shift.
+
+The register ``u_read.solver_half`` selects the window half of every solver
+input, so it launches the solver's longest paths (137 endpoints, from 12 ps
+short to 49 ps to spare at SS with the five gates delayed) from a leaf that
+the tree put 299.6 ps after the clock pin. Every path into it has 608 ps to
+spare, and every hold from it 27.5 ps or more at FF, so ``cts_after.tcl``
+moves its clock pin from its leaf net to the net that feeds its leaf buffer
+(``CARRIER_CLOCK_EARLY``), about 36 ps earlier. Run ``eighth_pass`` records
+the partitions built with the product gate's buffers alone, with all five
+gates, and with the early register as well.
 
 Clock gates
 -----------

@@ -76,7 +76,9 @@ export PRE_CTS_TCL = $(CARRIER_FLOW)/cts_before.tcl
 export POST_CTS_TCL = $(CARRIER_FLOW)/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Tree buffers in front of a clock gate's clock pin (see cts_after.tcl)
+# Registers clocked one tree level early, and tree buffers in front of a
+# clock gate's clock pin (see cts_after.tcl)
+export CARRIER_CLOCK_EARLY = u_read.solver_half$$_DFF_P_/CLK
 export CARRIER_CLOCK_DELAYS = u_solver.u_gate_product.u_icg/CLK:2 u_moments.g_s2[1].u_gate.u_icg/CLK:2 \
 	u_moments.g_s4[0].u_gate.u_icg/CLK:1 u_moments.g_s4[1].u_gate.u_icg/CLK:1 \
 	u_solver.u_multiplier.u_gate_operand.u_icg/CLK:1

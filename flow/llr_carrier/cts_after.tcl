@@ -57,6 +57,52 @@ foreach entry $::carrier_memory_clocks {
         [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
 }
 
+# Clock the registers in CARRIER_CLOCK_EARLY one tree level early
+# Each entry's clock pin moves from its leaf net to the net that feeds the
+# leaf buffer. u_read.solver_half launches the solver's longest paths, 137
+# endpoints with 12 ps short to 49 ps to spare at SS, from a leaf 299.6 ps
+# after the clock pin, while every path into it has 608 ps to spare and every
+# hold from it 27.5 ps or more at FF (partition of 1bdf750). One level up
+# arrived 35.9 ps earlier there.
+if {![info exists ::env(CARRIER_CLOCK_EARLY)]} {
+    error "cts_after: CARRIER_CLOCK_EARLY is not set"
+}
+foreach entry $::env(CARRIER_CLOCK_EARLY) {
+    if {![regexp {^(.+)/([A-Za-z0-9_]+)$} $entry -> owner term]} {
+        error "cts_after: cannot read the early clock pin '$entry' (register/pin)"
+    }
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+        error "cts_after: no pin $owner/$term for the early clock '$entry'"
+    }
+    set pin [$inst findITerm $term]
+    set leaf [$pin getNet]
+    set driver ""
+    foreach other [$leaf getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "cts_after: the clock net [$leaf getName] of $owner/$term has no buffer driving it"
+    }
+    set upper ""
+    foreach other [$driver getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            set upper [$other getNet]
+        }
+    }
+    if {$upper eq ""} {
+        error "cts_after: the buffer [$driver getName] has no input net"
+    }
+    $pin disconnect
+    $pin connect $upper
+    utl::info FLW 16 "cts_after: $owner/$term from [$leaf getName] to [$upper getName]"
+}
+
 # Delay the clock of the gated branches named in CARRIER_CLOCK_DELAYS
 # Each entry is a clock gate's clock pin and a count of tree buffers, put in
 # a chain in front of that pin, next to it. The tree builder balances gated
