@@ -231,6 +231,17 @@ top-image: top-place
 	klayout -zz -rd boxes=$(TOP_WORK)/llr_top_place.boxes -rd gds=$(TOP_WORK)/llr_top_place_boxes.gds \
 		-rd png=$(TOP_WORK)/llr_top_place.png -r $(TOP_FLOW)/image.py
 
+# Floorplan picture of the finished top
+# Partitions, banks, keep-out, fences and the top's cells, as drawn from the
+# final database; TOP_IMAGE_LAYOUT_DB names another one.
+TOP_IMAGE_LAYOUT_DB ?= $(TOP_RESULTS)/6_final.odb
+.PHONY: top-image-layout
+top-image-layout:
+	IMAGE_DB=$(TOP_IMAGE_LAYOUT_DB) IMAGE_BOXES=$(TOP_WORK)/llr_top_layout.boxes \
+		$(TOP_CHECK) $(TOP_FLOW)/image_boxes.tcl
+	klayout -zz -rd boxes=$(TOP_WORK)/llr_top_layout.boxes -rd gds=$(TOP_WORK)/llr_top_layout_boxes.gds \
+		-rd png=$(TOP_WORK)/llr_top_layout.png -r $(TOP_FLOW)/image.py
+
 # Close-up of the packer fence after the clock tree
 # TOP_IMAGE_PACKER_DB names another database, for instance an earlier run's.
 TOP_IMAGE_PACKER_DB ?= $(TOP_RESULTS)/4_cts.odb

@@ -323,4 +323,45 @@ macros.
      - n/a
      - 4,670
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order` and :doc:`seventh_pass`.
+   * - eighth_pass
+     - llr_carrier
+     - final, sign-off (constraints of d8fd387)
+     - 1
+     - -33.5
+     - -96.8
+     - +5.2
+     - 0
+     - 0; SIGNOFF FAIL (setup)
+     - 4,882
+   * - eighth_pass
+     - llr_carrier
+     - final, flow report (product gate delayed, fa556d3)
+     - 1
+     - -12.6
+     - not read
+     - +2.7
+     - 0
+     - 0; sign-off not run
+     - not read
+   * - eighth_pass
+     - llr_carrier
+     - final, flow report (five gates delayed, 1bdf750)
+     - 1
+     - -12.0
+     - -31.6
+     - -0.7
+     - 0
+     - 0; sign-off not run
+     - not read
+   * - eighth_pass
+     - llr_carrier
+     - final, sign-off (five gates and solver_half early, 303a3ac)
+     - 1
+     - +11.1
+     - 0
+     - +4.2
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,886
+
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass` and :doc:`eighth_pass`.
