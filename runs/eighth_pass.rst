@@ -110,3 +110,41 @@ second round) and routed 86 nets again. The router needed one attempt: 140,
 1 and 0 violations in 34.8 min, no DRT-1231, and no antenna violation after
 it. The same stage on that route had been killed for memory in its second
 pass in run ``seventh_pass``.
+
+Top on the signed-off partition
+-------------------------------
+
+``make top-final`` (8 threads, detailed routing 12) was started on the
+partition above at commit e82da96. The abstract step measured the
+partition's registers at 253.5 ps (SS) and 131.2 ps (FF) after its clock pin
+on average, and the tree lined the top's registers up with them:
+
+.. code-block:: text
+
+   [INFO FLW-0926] cts_after: slow registers at 474.2 ps, partition pins at 214.4 ps plus their registers at 253.5, gap +6.2 ps
+   [INFO FLW-0926] cts_after: fast registers at 252.2 ps, partition pins at 127.6 ps plus their registers at 131.2, gap -6.6 ps
+
+==============================  ====================  ====================
+Figure                          Run ``seventh_pass``  This run
+==============================  ====================  ====================
+After the tree, setup / hold    +0.2 / +7.1 ps        -0.3 / +2.5 ps
+Global routes, overflow         0                     0
+Usage M2 / M3 / M4              24.9 / 18.9 / 16.7%   24.7 / 18.7 / 16.7%
+Setup at SS after repair        +0.7 ps, TNS 0        -3.2 ps, TNS -8.9 ps
+Hold at FF after repair         -0.2 ps               +10.0 ps
+Cell area                       4,670.2 um2           4,656.2 um2
+==============================  ====================  ====================
+
+The worst setup paths on the global routes run from ``harq_out_tready`` to
+the enables of the combiner's output register, as in run ``seventh_pass``,
+where the ECO's extraction of the detailed route read them at +12.1 ps. The
+same class led a trial of this top on the partition of commit fa556d3 (global
+routes -6.3 ps). Detailed routing started at 20:18.
+
+What was not run
+----------------
+
+When this record was written, the top's detailed route, ECO and finish were
+still to come, and neither its sign-off nor flat timing of both levels had
+run on this partition. The build cache keeps every finished stage by its
+inputs' content, so these continue from the same commit.

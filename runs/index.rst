@@ -363,5 +363,15 @@ macros.
      - 0
      - 0; SIGNOFF PASS
      - 4,886
+   * - eighth_pass
+     - llr_top
+     - global route, after repair (partition of 303a3ac)
+     - 1
+     - -3.2
+     - -8.9
+     - +10.0
+     - 0
+     - n/a
+     - 4,656
 
 The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass` and :doc:`eighth_pass`.

@@ -33,8 +33,11 @@ The top `llr_top` last gave SIGNOFF PASS in run `sixth_pass`, on the partition
 of run `first_pass` (setup +9.6 ps, hold +2.8 ps). It is being rebuilt on the
 partition of run `eighth_pass`, through the ECO stage of commit 0c4dfbf, which
 on the clean route of run `seventh_pass` inserted 29 cells, routed clean in one
-attempt and left setup +12.1 ps and hold +4.6 ps. Flat timing of both levels
-has not yet been run on the present partition.
+attempt and left setup +12.1 ps and hold +4.6 ps. On the present partition
+the top's global routes had no overflow, setup -3.2 ps at SS (TNS -8.9 ps, on
+`harq_out_tready` into the combiner's output register) and hold +10.0 ps;
+its detailed routing, ECO, sign-off and flat timing of both levels had not yet
+run at this commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
