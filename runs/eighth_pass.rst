@@ -139,7 +139,8 @@ The worst setup paths on the global routes run from ``harq_out_tready`` to
 the enables of the combiner's output register, as in run ``seventh_pass``,
 where the ECO's extraction of the detailed route read them at +12.1 ps. The
 same class led a trial of this top on the partition of commit fa556d3 (global
-routes -6.3 ps). Detailed routing started at 20:18.
+routes -6.3 ps). Detailed routing (12 threads) left 6,577 violations after
+its first pass of about 20 minutes (run ``seventh_pass``: 7,318 in 19 min).
 
 What was not run
 ----------------
