@@ -10,7 +10,11 @@ CARRIER_WORK = $(CARRIER_ROOT)/build/llr_carrier
 CARRIER_RESULTS = $(CARRIER_WORK)/results/asap7/llr_carrier/$(CARRIER_VARIANT)
 CARRIER_REPORTS = $(CARRIER_WORK)/reports/asap7/llr_carrier/$(CARRIER_VARIANT)
 CARRIER_STAMPS = $(CARRIER_WORK)/stamps/$(CARRIER_VARIANT)
-CARRIER_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CARRIER_CONFIG) \
+# ORFS runs in serial (-j1): its targets named on one command line, such as
+# do-yosys and do-1_synth, depend on each other only through files, so a
+# parallel make above it would start the second before the first has written
+# its netlist (seen in CI: synth_odb.tcl could not read 1_2_yosys.v).
+CARRIER_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CARRIER_CONFIG) \
 	WORK_HOME=$(CARRIER_WORK) FLOW_VARIANT=$(CARRIER_VARIANT) $(if $(LANES),LANES=$(LANES)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 

@@ -8,7 +8,9 @@ TOP_FLOW = $(TOP_ROOT)/flow/llr_top
 TOP_WORK = $(TOP_ROOT)/build/llr_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/llr_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CONFIG) \
+# ORFS runs in serial (-j1), as at the partition (mk/flow_carrier.mk): targets
+# named on one command line depend on each other only through files.
+TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Partition views
@@ -19,7 +21,7 @@ TOP_CARRIER_STAGE ?= 6_final
 TOP_CARRIER_RESULTS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base
 TOP_CARRIER_VIEWS = $(TOP_WORK)/carrier
 TOP_CARRIER_CONFIG = $(TOP_ROOT)/flow/llr_carrier/config.mk
-TOP_ABSTRACT = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CARRIER_CONFIG) \
+TOP_ABSTRACT = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CARRIER_CONFIG) \
 	WORK_HOME=$(TOP_CARRIER_VIEWS) RESULTS_DIR=$(TOP_CARRIER_VIEWS) LOG_DIR=$(TOP_CARRIER_VIEWS)/logs \
 	REPORTS_DIR=$(TOP_CARRIER_VIEWS)/reports OBJECTS_DIR=$(TOP_CARRIER_VIEWS)/objects \
 	ABSTRACT_SOURCE=$(TOP_CARRIER_STAGE) DONT_USE_CELLS='$(FLOW_DONT_USE)'

@@ -67,7 +67,7 @@ views_case_analysis_shift = scan_en 1 test_mode 1
 # Run a script in a level's flow environment
 # Arguments: level, script, log name, settings. The settings go on make's
 # command line, so that the flow's own variables in them are expanded there.
-views_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(views_config_$(1)) \
+views_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(views_config_$(1)) \
 	FLOW_THREADS=$(VIEWS_THREADS) WORK_HOME=$(VIEWS_WORK)/$(1) RESULTS_DIR=$(VIEWS_WORK)/$(1) \
 	LOG_DIR=$(VIEWS_WORK)/$(1)/logs REPORTS_DIR=$(VIEWS_WORK)/$(1)/reports OBJECTS_DIR=$(VIEWS_WORK)/$(1)/objects \
 	$(4) run RUN_SCRIPT=$(VIEWS_ROOT)/scripts/$(2) RUN_LOG_NAME_STEM=$(3)
