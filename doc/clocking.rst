@@ -82,7 +82,8 @@ together, because a hop between a gated and a free register shares little of
 its clock path and needs hold repair, and that repair may use the delay cells
 HB1xp67 to HB4xp67, which the shared cell list otherwise bars. From the tree on, the flow holds ``test_mode`` at 0 and drops
 setup checks from ``scan_en``: at 889 ps the scan enable tree to 6,800
-registers missed setup by 1.4 ns, and the repair ran out of buffers. Both exist
+registers missed setup, by 1.4 ns in an early build of which no run record
+keeps the report, and the repair ran out of buffers. Both exist
 only in scan modes at 10 ns, where sign-off times them.
 
 Partition clock tree

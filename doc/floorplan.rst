@@ -354,7 +354,9 @@ The top places the partitions from an abstract of the routed partition, which
 a session, into ``build/llr_top/carrier``. The partition's SDC is first
 rewritten in function mode: a timing model keeps no case analysis, and with
 ``test_mode`` free, ``rst_n`` would carry the partition's scan-mode bypass
-into every register as a 777 ps setup arc. The driving cells are then taken
+into every register as a setup arc that no top register meets at 889 ps (an
+early build of the views read 777 ps; no run record keeps it). The driving
+cells are then taken
 out, because ``write_timing_model`` would count the clock port's driver into
 every arc. Scan shift at 10 ns is timed in the partition's own sign-off.
 

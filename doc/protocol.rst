@@ -175,13 +175,14 @@ in staging. A model with a cover point that is never hit fails.
 Results
 -------
 
-The figures come from ``make -f mk/model.mk model`` on one thread.
+The figures come from ``make model`` on one thread in run ``ninth_pass``
+(``runs/ninth_pass.rst``), beside a detailed route on 12 threads.
 
 =====================  ==========  ============  ========  =================================
 Run                    States      Rules fired   Time (s)  Result
 =====================  ==========  ============  ========  =================================
-``llr_east``           3,897,816   14,497,088    114       no error, every cover point hit
-``llr_bank_pipe``      86,616      585,262       38        no error, every cover point hit
+``llr_east``           3,897,816   14,497,088    126       no error, every cover point hit
+``llr_bank_pipe``      86,616      585,262       48        no error, every cover point hit
 =====================  ==========  ============  ========  =================================
 
 Each seeded fault is a value of the ``VARIANT`` constant, which the make file
@@ -275,8 +276,9 @@ What the models leave out
   keeps order but not throughput.
 * In the cycle model, windows of two words, the combiner and the HARQ
   controller. The read side is a free per-cycle enable. With windows of one or
-  two words the cycle model explored 970,000 states in 145 s, and its liveness
-  check had not finished at 300 s, so windows were cut to one word. A longer
+  two words the cycle model's liveness check did not end within the 300 s
+  limit in a trial of which no record is kept, so windows were cut to one
+  word. A longer
   pass only holds a grant longer.
 * Fairness and latency. Liveness shows that quiescence can be reached from
   every state, not that every schedule reaches it or how soon.

@@ -23,9 +23,12 @@ signoff-layout:
 	$(MAKE) --no-print-directory carrier-final
 	$(MAKE) --no-print-directory top-final
 
+# SIGNOFF_RUN_ARGS=--record writes each level's figures to runs/signoff.csv
+# instead of comparing them, after a change that moves them.
+SIGNOFF_RUN_ARGS ?=
 signoff-runs:
-	$(call signoff_step,llr_carrier,signoff run signoff/llr_carrier.toml --out $(SIGNOFF_OUT)/llr_carrier)
-	$(call signoff_step,llr_top,signoff run signoff/llr_top.toml --out $(SIGNOFF_OUT)/llr_top)
+	$(call signoff_step,llr_carrier,signoff run signoff/llr_carrier.toml $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/llr_carrier)
+	$(call signoff_step,llr_top,signoff run signoff/llr_top.toml $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/llr_top)
 
 signoff-checks:
 	$(call signoff_step,utilization,$(MAKE) --no-print-directory carrier-utilization)
