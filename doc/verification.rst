@@ -169,7 +169,8 @@ the benches may not override parameters.
 
 For the two top survivors, each mutated module was also compared with the
 design at the module's ports, from a state of zeros with any inputs, reset
-included. Both were proved equal: ``llr_read_seq.sv:354`` by ``abc pdr`` in
+included, in runs outside the repository's targets of which no record is kept
+in ``runs/``. Both were proved equal: ``llr_read_seq.sv:354`` by ``abc pdr`` in
 147 s, and ``llr_write_side.sv:240`` by ``smtbmc`` with z3 and k-induction in
 17 s, with the clock gates written as enabled registers and two lemmas (every
 other register equal, and the counts apart only while K is 0 and no window is
@@ -178,9 +179,11 @@ open). A side-by-side simulation of the partition and each mutant over the
 to 24 cycles, traffic with and without the protocol, stray grants, and
 ``test_mode`` and ``scan_en`` toggling) found no difference at any port in
 any cycle, while the mutated registers differed in up to 1,099,081 cycles.
-These proofs and simulations are not targets of this repository. The
-partition's own draw has 29 of 30 mutants caught and one proved equivalent
-(``signoff run signoff/llr_carrier.toml --only mutants``, 96.7%).
+These proofs and simulations are not targets of this repository. In the
+sign-off of run ``ninth_pass`` the top's draw had 29 of 30 mutants caught
+(96.7%; control 19 of 20), with ``llr_write_side.sv:240`` and
+``llr_read_seq.sv:354`` as its survivors, and the partition's draw 29 of 30
+caught and one proved equivalent (96.7%).
 
 Other checks
 ------------

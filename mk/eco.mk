@@ -31,6 +31,12 @@ TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_HOLD_SETUP_MARGIN ?= 40
 
+# The top's side of each partition input is held within
+# TOP_ECO_BUDGET_MARGIN ps of the port budgets that flat timing compares it
+# with (see eco.tcl).
+TOP_ECO_BUDGETS ?= $(TOP_ROOT)/constraints/llr_carrier/budgets.tcl
+TOP_ECO_BUDGET_MARGIN ?= 5
+
 # Repair setup past the limit, because rerouted nets come back longer than
 # the resizer estimates them. On the partition the worst setup slack fell from
 # +14.5 ps after repair to -8.2 ps after routing that way. 10 ps is a first
@@ -47,10 +53,11 @@ TOP_ECO_INPUTS = cat $(TOP_STAMPS)/route; \
 	cd $(TOP_RESULTS) && sha256sum $(TOP_ECO_SOURCE).odb $(TOP_ECO_SOURCE_SDC).sdc; \
 	$(call top_section,Timing repair|Routing); \
 	cat $(addprefix $(TOP_FLOW)/,eco.tcl eco_route.tcl route_before.tcl cts_legalize.tcl \
-		fences.tcl geometry.tcl) $(TOP_ECO_SDC); \
+		fences.tcl geometry.tcl cts_report.tcl) $(TOP_ECO_SDC) $(TOP_ECO_BUDGETS) \
+		$(TOP_CARRIER_VIEWS)/llr_carrier_slow_port_arrival.txt $(TOP_CARRIER_VIEWS)/llr_carrier_fast_port_arrival.txt; \
 	echo "$(TOP_ECO_FUNCTION_MODE) $(TOP_ECO_SHIFT_REMOVAL) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SLEW_BUFFER)" \
 		"$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_SETUP_MARGIN)" \
-		"$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ECO_ROUTE_ATTEMPTS)" \
+		"$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_BUDGET_MARGIN)" \
 		"threads $(TOP_ECO_THREADS) $(FLOW_DONT_USE) $(FLOW_HOME)"
 
 TOP_ECO_ARGS = ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SOURCE_SDC=$(TOP_ECO_SOURCE_SDC) ECO_RESULT=$(TOP_ECO_RESULT) \
@@ -58,7 +65,7 @@ TOP_ECO_ARGS = ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SOURCE_SDC=$(TOP_ECO_SOURCE_SDC)
 	ECO_SDC=$(TOP_ECO_SDC) ECO_FUNCTION_MODE=$(TOP_ECO_FUNCTION_MODE) ECO_SHIFT_REMOVAL=$(TOP_ECO_SHIFT_REMOVAL) \
 	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-	ECO_ROUTE_ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS)
+	ECO_ROUTE_ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS) ECO_BUDGETS=$(TOP_ECO_BUDGETS) ECO_BUDGET_MARGIN=$(TOP_ECO_BUDGET_MARGIN)
 
 TOP_ECO_BUILD = rm -f $(TOP_RESULTS)/$(TOP_ECO_RESULT).odb $(TOP_RESULTS)/$(TOP_ECO_RESULT).sdc && \
 	$(TOP_ORFS_TREE) FLOW_THREADS=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \

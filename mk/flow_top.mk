@@ -194,6 +194,11 @@ TOP_SETUP_UNCERTAINTY_PS = 27
 TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
 TOP_CHECK = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
+# Fence fill of the placed top, or of TOP_CHECK_DB
+.PHONY: top-fence-report
+top-fence-report:
+	FENCE_DB=$(TOP_CHECK_DB) $(TOP_CHECK) $(TOP_ROOT)/scripts/fence_fill.tcl
+
 .PHONY: check-channels check-pin-tracks
 check-channels:
 	CHECK_DB=$(TOP_CHECK_DB) $(TOP_CHECK) $(TOP_ROOT)/scripts/check_channels.tcl

@@ -13,10 +13,14 @@ signoff_step = @mkdir -p $(SIGNOFF_OUT); \
 
 # Rebuild both levels to GDS, sign them off and run the project's own checks
 # The layout steps stop the run when they fail, since every later step reads them.
-.PHONY: signoff signoff-layout signoff-runs signoff-checks signoff-summary
+# The two sign-off runs (the top's reads the partition's report) and the
+# project's checks, which read only the layouts, run side by side, each with
+# its output kept together; the IR share reads both sign-off runs and follows.
+.PHONY: signoff signoff-layout signoff-runs signoff-checks signoff-ir-share signoff-summary
 signoff: signoff-layout
 	@rm -f $(SIGNOFF_RESULTS)
-	@$(MAKE) --no-print-directory signoff-runs signoff-checks
+	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-runs signoff-checks
+	@$(MAKE) --no-print-directory signoff-ir-share
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-layout:
@@ -41,6 +45,8 @@ signoff-checks:
 		CHECKS_CARRIER_DB=$(SIGNOFF_CARRIER_FINAL) CHECKS_TOP_DB=$(SIGNOFF_TOP_FINAL))
 	$(call signoff_step,fourstate,FOURSTATE_REQUIRE_NETLIST=1 $(MAKE) --no-print-directory check-fourstate)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+
+signoff-ir-share:
 	$(call signoff_step,ir-share,$(MAKE) --no-print-directory check-ir-share)
 
 signoff-summary:

@@ -374,4 +374,45 @@ macros.
      - n/a
      - 4,656
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass` and :doc:`eighth_pass`.
+   * - ninth_pass
+     - llr_top
+     - detailed route (6 passes, 12 threads)
+     - 1
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 5 router violations
+     - not read
+   * - ninth_pass
+     - llr_top
+     - ECO, its own view after routing
+     - 1
+     - +12.0
+     - 0
+     - +4.0
+     - n/a
+     - 0 router violations
+     - not read
+   * - ninth_pass
+     - llr_carrier
+     - final, sign-off (make signoff at b5606ec)
+     - 1
+     - +11.1
+     - 0
+     - +4.2
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,886
+   * - ninth_pass
+     - llr_top
+     - final, sign-off (make signoff at b5606ec)
+     - 1
+     - +13.2
+     - 0
+     - +4.0
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,519
+
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass` and :doc:`ninth_pass`.

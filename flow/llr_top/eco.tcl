@@ -5,7 +5,7 @@ source $::env(TOP_FLOW)/eco_route.tcl
 
 # Check the settings
 foreach name {ECO_SOURCE ECO_SOURCE_SDC ECO_RESULT ECO_SDC ECO_FUNCTION_MODE ECO_SHIFT_REMOVAL ECO_SLEW_MARGIN ECO_SLEW_BUFFER
-              ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN
+              ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_BUDGETS ECO_BUDGET_MARGIN
               CORNERS FILL_CELLS CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_USE_CELLS RCX_RULES
               ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS OPENROAD_EXE NUM_CORES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -356,6 +356,197 @@ utl::info FLW 955 "eco: [dict size $slew_nets] nets with pins within $slew_margi
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -verbose
 
+# Hold the top's side of each partition input to its budget
+# Flat timing splits every path into a partition at the partition's pin by
+# the budgets of constraints/llr_carrier/budgets.tcl, counted from the mean
+# clock arrival at that partition's registers, taken midway between early and
+# late. The flow times the top against the budget view only up to the tree;
+# from the tree on it links the real views, which show the partition side's
+# spare time, so nothing held the top's side. In run ninth_pass flat timing
+# read cfg_grant of u_carrier2 at 297.0 of 280 ps at SS (an SDFHx1 and an
+# INVx1 drove the wire from the east column), and sym_* of u_carrier0 and
+# u_carrier1 changing 4.2 and 1.6 ps before their minimum of 0 at FF.
+# Here the reference is the partition clock pin's arrival plus the partition's
+# mean register arrival (make top-abstract), late at SS and early at FF,
+# brought to midway by the derates of the flow SDC (1.05 and 0.95). A pin
+# within ECO_BUDGET_MARGIN ps of its maximum gets each cell of its worst path,
+# from the pin back to the launching register, one drive strength up, for at
+# most four rounds. A pin within the margin of its minimum gets a delay cell
+# of its own in the hold repair below, which holds it to the margin.
+source $::env(TOP_FLOW)/cts_report.tcl
+source $::env(ECO_BUDGETS)
+set budget_margin $::env(ECO_BUDGET_MARGIN)
+set budget_insertion [dict create slow [llr_carrier_port_arrival slow all] fast [llr_carrier_port_arrival fast all]]
+set budget_late_derate 1.05
+set budget_early_derate 0.95
+
+# Budget {min max} of a partition input port, by the first pattern that matches
+proc eco_input_budget {port} {
+  foreach {pattern budget} $::input_budget {
+    if {[string match $pattern $port]} {
+      return $budget
+    }
+  }
+  error "eco: no input budget for partition port $port"
+}
+
+# Midway reference arrivals of a partition instance at SS and FF
+proc eco_budget_reference {inst} {
+  set clock_pin [get_pins $inst/clk]
+  list [expr {([get_property $clock_pin arrival_max_rise] + [dict get $::budget_insertion slow]) / $::budget_late_derate}] \
+       [expr {([get_property $clock_pin arrival_min_rise] + [dict get $::budget_insertion fast]) / $::budget_early_derate}]
+}
+
+# Top side of one partition input: name, setup share, budget max, hold margin
+proc eco_budget_row {pin} {
+  set inst [get_full_name [get_cells -of_objects $pin]]
+  lassign [eco_budget_reference $inst] late early
+  lassign [eco_input_budget [get_property $pin lib_pin_name]] minimum maximum
+  set max_arrival -1e30
+  set min_arrival 1e30
+  foreach rise_fall {rise fall} {
+    set value [get_property $pin arrival_max_$rise_fall]
+    if {$value ne "" && [string is double -strict $value]} {
+      set max_arrival [expr {max($max_arrival, $value)}]
+    }
+    set value [get_property $pin arrival_min_$rise_fall]
+    if {$value ne "" && [string is double -strict $value]} {
+      set min_arrival [expr {min($min_arrival, $value)}]
+    }
+  }
+  if {$max_arrival < -1e29 || $min_arrival > 1e29} {
+    error "eco: no arrival at partition pin [get_full_name $pin]"
+  }
+  list [get_full_name $pin] [expr {$max_arrival - $late}] $maximum [expr {$min_arrival - $early - $minimum}]
+}
+
+# Every function-mode partition input with a budget
+# Supply, reset, scan and test inputs are left out: rst_n is bounded by its
+# own maximum delay, and the others act only in scan modes.
+proc eco_budget_pins {} {
+  set pins {}
+  foreach pin [get_pins u_carrier*/* -filter "direction == input"] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {VDD VSS clk rst_n scan_en test_mode} || [string match {scan_in*} $port]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] < 4 * 50} {
+    error "eco: only [llength $pins] budgeted partition inputs found"
+  }
+  return $pins
+}
+
+proc eco_budget_table {} {
+  lmap pin [eco_budget_pins] {eco_budget_row $pin}
+}
+
+proc eco_budget_report {stage} {
+  set worst_setup ""
+  set worst_hold ""
+  foreach row [eco_budget_table] {
+    lassign $row name share maximum hold
+    if {$worst_setup eq "" || $maximum - $share < [lindex $worst_setup 0]} {
+      set worst_setup [list [expr {$maximum - $share}] $name $share $maximum]
+    }
+    if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} {
+      set worst_hold [list $hold $name]
+    }
+  }
+  utl::info FLW 970 [format "eco: %s, partition inputs: setup room %.1f ps (%s, %.1f of %.1f ps), hold margin %.1f ps (%s)" \
+    $stage {*}$worst_setup {*}$worst_hold]
+}
+
+# Next drive strength of a cell with the same function and flavour
+proc eco_stronger {master} {
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> stem size tail]} {
+    return ""
+  }
+  foreach bigger {2 3 4 5 6 8 10 11 12 13 16} {
+    if {$bigger <= $size} {
+      continue
+    }
+    set name $stem$bigger$tail
+    if {[$::db findMaster $name] eq "NULL"} {
+      continue
+    }
+    # A pattern that bars the cell itself, such as SDF* for the scan flops
+    # that scan_swap.tcl puts in, does not bar its stronger sizes.
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name] && ![string match $pattern $master]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      return $name
+    }
+  }
+  return ""
+}
+
+eco_budget_report before
+set budget_resized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  foreach row [eco_budget_table] {
+    lassign $row name share maximum
+    if {$share <= $maximum - $budget_margin} {
+      continue
+    }
+    set ends [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      error "eco: no setup path through $name"
+    }
+    set cells {}
+    set started 0
+    foreach pin [[[lindex $ends 0] path] pins] {
+      if {[get_full_name $pin] eq $name} {
+        set started 1
+        continue
+      }
+      if {!$started || [$pin is_top_level_port] || ![$pin is_driver]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+        break
+      }
+      lappend cells $inst
+      if {[[$inst getMaster] isSequential]} {
+        break
+      }
+    }
+    set changed {}
+    foreach inst $cells {
+      set stronger [eco_stronger [[$inst getMaster] getName]]
+      if {$stronger ne ""} {
+        replace_cell [$inst getName] $stronger
+        lappend changed "[$inst getName] to $stronger"
+        incr count
+      }
+    }
+    utl::info FLW 971 [format "eco: round %d, %s at %.1f of %.1f ps: %s" $round $name $share $maximum \
+      [expr {[llength $changed] ? [join $changed {, }] : "no cell left to size up"}]]
+  }
+  incr budget_resized $count
+  if {$count == 0} {
+    break
+  }
+}
+utl::info FLW 972 "eco: $budget_resized cells sized up on partition inputs over their budget"
+
+# Pins under their minimum join the hold repair's endpoints
+set budget_hold_pins [dict create]
+foreach row [eco_budget_table] {
+  lassign $row name share maximum hold
+  if {$hold < $budget_margin} {
+    dict set budget_hold_pins $name [get_pins $name]
+  }
+}
+utl::info FLW 973 "eco: [dict size $budget_hold_pins] partition inputs within $budget_margin ps of their minimum"
+
 # Repair hold at each endpoint
 # The resizer's hold repair puts a delay cell where one serves the most
 # endpoints and times its new net without wires: on the route of run
@@ -442,6 +633,40 @@ for {set round 1} {$round <= 3} {incr round} {
 dict for {name reason} $hold_skipped {
   utl::warn FLW 958 "eco: hold at $name left as it is: $reason"
 }
+
+# Delay the partition inputs under their minimum
+# Each gets the smallest delay cell that brings it to the margin, next to the
+# partition's pin.
+set budget_delays 0
+dict for {name pin} $budget_hold_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "eco: partition pin $name has no shape"
+  }
+  incr hold_index
+  set buffer eco_hold_$hold_index
+  insert_buffer -buffer_cell [lindex $hold_masters 0] -load_pins $pin \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  set buffer [eco_new_driver $pin [lindex $hold_masters 0]]
+  foreach master $hold_masters {
+    if {$master ne [lindex $hold_masters 0]} {
+      replace_cell $buffer $master
+    }
+    lassign [eco_budget_row $pin] -> share maximum margin
+    if {$margin >= $budget_margin} {
+      break
+    }
+  }
+  utl::info FLW 974 [format "eco: %s in front of partition input %s, hold margin %.1f ps, setup share %.1f of %.1f ps" \
+    $master $name $margin $share $maximum]
+  if {$share > $maximum - $budget_margin} {
+    utl::warn FLW 975 [format "eco: partition input %s now takes %.1f of its %.1f ps" $name $share $maximum]
+  }
+  incr budget_delays
+}
+utl::info FLW 976 "eco: $budget_delays delay cells in front of partition inputs"
+eco_budget_report repaired
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 eco_port_report repaired
@@ -579,6 +804,7 @@ eco_extract $routed
 eco_report after
 
 eco_port_report after
+eco_budget_report after
 
 # Mark and write the result
 # Each file is written under a temporary name and renamed, so that an

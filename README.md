@@ -8,55 +8,51 @@ refinement, and compute six max-log LLRs per symbol. The top `llr_top` parses
 the in-band configuration, packs the LLRs into a two-bank window buffer and
 combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 
-![top floorplan: partitions in blue, banks in violet, the monitor keep-out in red, fences hatched, the top's cells in grey](runs/eighth_pass/llr_top_layout_seventh_route.png)
+![top floorplan: partitions in blue, banks in violet, the monitor keep-out in red, fences hatched, the top's cells in grey](runs/ninth_pass/llr_top_layout.png)
 
-The picture is `make top-image-layout` on the routed top of run `seventh_pass`
-after the ECO trial of run `eighth_pass`.
+The picture is `make top-image-layout` on the final top of run `ninth_pass`.
 
 The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-The design is not signed off at this commit: the top has not yet been built
-and signed off on the present partition. The RTL is frozen (see the
-specification's section on the freeze).
+`make signoff` at commit b5606ec (run `ninth_pass`, `runs/ninth_pass.rst`)
+gives **SIGNOFF PASS at both levels**: the partition `llr_carrier` with setup
++11.1 ps at SS and hold +4.2 ps at FF, the top `llr_top` with setup +13.2 ps
+and hold +4.0 ps, in both modes. Every own check of that run passes except
+flat timing: flat timing of both levels meets setup and hold on every path at
+SS and FF in both modes (worst setup +5.3 ps, worst hold +2.3 ps), but 7 of
+its partition budget items fail, so the design is **not closed** against its
+budgets. The items, their figures and causes are in `signoff/pending`.
+The RTL is frozen (see the specification's section on the freeze).
 
-The partition `llr_carrier` gives SIGNOFF PASS in run `eighth_pass`
-(`runs/eighth_pass.rst`, flow of commit 303a3ac): setup +11.1 ps at SS, hold
-+4.2 ps at FF. Its build on the constraints of commit d8fd387 had missed setup
-by 33.5 ps, because the clock tree put the solver's gated product registers
-58 ps before the register that launches their longest path. The partition's
-tree now delays five gated branches by one or two tree buffers and clocks that
-launching register one tree level early (`doc/clocking.rst`).
-
-The top `llr_top` last gave SIGNOFF PASS in run `sixth_pass`, on the partition
-of run `first_pass` (setup +9.6 ps, hold +2.8 ps). It is being rebuilt on the
-partition of run `eighth_pass`, through the ECO stage of commit 0c4dfbf, which
-on the clean route of run `seventh_pass` inserted 29 cells, routed clean in one
-attempt and left setup +12.1 ps and hold +4.6 ps. On the present partition
-the top's global routes had no overflow, setup -3.2 ps at SS (TNS -8.9 ps, on
-`harq_out_tready` into the combiner's output register) and hold +10.0 ps;
-its detailed routing, ECO, sign-off and flat timing of both levels had not yet
-run at this commit.
+This commit adds a port budget step to the top's ECO stage
+(`flow/llr_top/eco.tcl`), which sizes up the cells of a partition input whose
+top side is over its budget. Run on a copy of the route of run `ninth_pass`,
+it took `cfg_grant` of `u_carrier2` from 297.0 to 207.1 of 280 ps in flat
+timing and left the other items as they were. Since the ECO is a stage
+input, `make signoff` at this commit rebuilds the top from its ECO stage on,
+and had not been run when this README was written.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | run `eighth_pass` |
-| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | run `eighth_pass` |
-| Clock, top, setup at SS | 889 ps | +9.6 ps routed, sign-off; flat across both levels +2.0 ps (inside a partition) | run `sixth_pass` |
-| Hold, top, at FF | met | +2.8 ps routed, sign-off (both modes; removal in shift mode +6.4 ps); flat -2.1 ps inside the top | run `sixth_pass` |
-| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | run `first_pass`, sign-off |
-| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 31,544 instances after global route, taps, tree and buffers included | sign-off, run `sixth_pass`; instances: run `fifth_pass` |
-| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `first_pass` |
-| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | run `first_pass` |
+| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | run `ninth_pass` |
+| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | run `ninth_pass` |
+| Clock, top, setup at SS | 889 ps | +13.2 ps routed, sign-off; flat across both levels +5.3 ps (in the top) | run `ninth_pass` |
+| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | run `ninth_pass` |
+| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, run `ninth_pass` |
+| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,618 standard cells in the final layout | sign-off and `make check-vt`, run `ninth_pass` |
+| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `ninth_pass` |
+| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, run `ninth_pass` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
-| SLVT share | at most 35% per level | partition 8.0% routed (run `first_pass`), top 19.05% routed | `make check-vt`, run `sixth_pass` |
-| Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `sixth_pass` |
-| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `sixth_pass` |
-| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32% (run `eighth_pass`); top 1.58% VDD, 1.52% VSS (run `sixth_pass`); together 1.90% | sign-off; `make check-ir-share` |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops flushed after routing (run `first_pass`); top 6,765 scan flops on its 4 chains, all 20 chains flushed on the routed netlist | `make check-scan`, `make check-targets-top`, run `sixth_pass` |
-| Flat timing | budgets met across the hierarchy, both modes | not yet run on the partition of run `eighth_pass`; the partition of run `seventh_pass` with the top of run `sixth_pass` met setup at SS (+1.3 ps) and missed hold by 1.1 ps inside the top and 9.0 to 10.9 ps on the partition's side of `llr_*` at FF, which the constraints of commit d8fd387 answer | `make flat-timing`, run `seventh_pass` |
+| SLVT share | at most 35% per level | partition 7.54%, top 18.92% of cells, routed | `make check-vt`, run `ninth_pass` |
+| Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `ninth_pass` |
+| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `ninth_pass` |
+| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, run `ninth_pass` |
+| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.11 mW at TT, partitions at their own figure | sign-off, run `ninth_pass` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, run `ninth_pass` |
+| Flat timing | budgets met across the hierarchy, both modes | every path met; 7 budget items fail: `cfg_grant` of `u_carrier2` at SS (top 297.0 of 280 ps), `sym_*` of `u_carrier0` and `u_carrier1` at FF (top side -4.2 and -1.6 ps), `llr_*` of all four at FF (partition side -3.8 to -3.5 ps), the last two in both modes | `make flat-timing`, run `ninth_pass` |
 
 The open items, each with its reason, are in `signoff/pending`.
 
