@@ -60,21 +60,36 @@ clocked that much before the top's registers. That time is measured on the
 routed partition with its extracted parasitics, one corner a session, by
 ``flow/llr_top/port_arrival.tcl``. It writes two means beside the views: the
 arrival at the registers on the partition's function ports, and the arrival
-over all of the partition's registers and memories (run ``seventh_pass``:
-263.9 ps at SS and 141.2 ps at FF at the port registers, 247.2 and 128.1 ps
-over all 3,927 registers). The top's tree is lined up with the second,
-because flat timing counts the port budgets from the mean arrival over both
-levels. The view's own ``max_clock_tree_path`` is the latest of all the
-partition's registers (276 ps at SS in run ``second_pass``) and would clock
-the top's registers late.
+over all of the partition's registers and memories. The top's tree is lined up
+with the second, because flat timing counts the port budgets from the mean
+arrival over both levels. For the partition of run ``ninth_pass``, which run
+``eighth_pass`` built, that mean is 253.5 ps at SS and 131.2 ps at FF over all
+3,927 registers. No run record keeps the mean at the port registers of that
+partition. The view's own ``max_clock_tree_path`` is the latest of all the
+partition's registers (281.8 ps at SS in the views of run ``ninth_pass``, an
+estimate because of the typical-only memory models) and would clock the top's
+registers late.
 
 ``cts_after.tcl`` compares the mean arrival at the top's registers with the
 arrival at the partition pins plus the partitions' mean register arrival, at
 SS and at FF. It adds buffers at the head of the branch or between the port
 buffer and the register tree until the mean of the two corners' gaps is
 within 9 ps. The partition's tree scales less between SS and FF than the
-top's, so one corner is left a little early and the other a little late (run
-``seventh_pass``: +14.8 ps at SS and -1.7 ps at FF).
+top's, so one corner is left a little early and the other a little late. The
+tree of run ``ninth_pass``, built in run ``eighth_pass``, was left at +6.2 ps
+at SS and -6.6 ps at FF.
+
+Flat timing of run ``ninth_pass`` clocks the partitions' registers later than
+this. On average the top's registers run at 397.3 ps at SS and 241.3 ps at FF,
+and the partitions' at 403.9 to 414.2 ps at SS and 248.0 to 258.3 ps at FF.
+One cause is the clock edge at the partition pin. ``port_arrival.tcl``
+measures the partition with an ideal edge there, while the top brings the
+clock to ``u_carrier0`` and ``u_carrier1`` with 69 ps of slew at SS and to
+``u_carrier2`` and ``u_carrier3`` with 49 ps. The same measurement with a 30
+ps edge gave 137.1 ps at FF, 5.8 ps later, in a scratch measurement of run
+``ninth_pass`` that is not a flow stage. The top's own timing therefore counts
+the hold of ``sym_*`` from a point 11 to 14 ps earlier at FF than flat timing
+does, and two items of the partition budgets fail on it (:doc:`floorplan`).
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free so that shift paths
 get hold repair. The top's chains keep the registers of each clock net
@@ -96,11 +111,11 @@ takes the two window memories' clock pins off the clock net, and
 tree whose buffer lies nearest to its pin.
 
 The tree builder balances a gated branch against the register tree only
-coarsely. In the partition built on the constraints of commit d8fd387 it
-clocked the solver's product registers at 242 ps at SS, 58 ps before
-``u_read.solver_half`` (300 ps), which launches their 28-level path, and that
-path missed setup by 33.5 ps. ``cts_after.tcl`` therefore puts tree buffers
-(BUFx12) in a chain in front of the clock pin of the gates listed in
+coarsely. In the partition built on the constraints of commit d8fd387 (run
+``eighth_pass``) it clocked the solver's product registers at 242 ps at SS, 58
+ps before ``u_read.solver_half`` (300 ps), which launches their 28-level path,
+and that path missed setup by 33.5 ps. ``cts_after.tcl`` therefore puts tree
+buffers (BUFx12) in a chain in front of the clock pin of the gates listed in
 ``CARRIER_CLOCK_DELAYS`` (``flow/llr_carrier/config.mk``), before timing
 repair. Each count was chosen from that partition's routed timing, per gate:
 

@@ -16,7 +16,9 @@ twice. When the partition outline changes, the top floorplan follows on its
 next run, and the log of ``make top-floorplan`` prints the new die. The
 outlines and coordinates here belong to a partition outline of 123.12 x
 84.78 um and are those of the floorplan of run ``first_pass``, which every
-later run has kept.
+later run has kept. The sign-off of run ``ninth_pass`` reads the same
+partition outline and die, and ``make check-targets-top`` of that run reads a
+keep-out of 48.06 um, 3.04% of the die.
 
 Outlines
 --------
@@ -67,8 +69,9 @@ changing. It settles on a side of 48.06 um, which is 3.04% of a die of
 The banks stand flush with the core's east, north and south edges, which
 leaves 62.8 um between them. The east column, between the middle partitions
 and the banks, takes what is left of the width: 33.48 um. The bank control,
-the read prefetch and queue and the combiner take about 2,400 um2 of cells
-there after placement, 28% of the east fence. If the partition grows, the die grows
+the read prefetch and queue and the combiner take 2,572.5 um2 of cells
+there in the routed top of run ``ninth_pass``, 30.8% of the east fence
+(``make top-fence-report``). If the partition grows, the die grows
 with it at the same aspect ratio, and so does the east column.
 
 Note that the global placer would not spread the east fence's cells evenly
@@ -156,8 +159,10 @@ found by their hierarchical names, which synthesis keeps with
      - the bank control, the read prefetch and queue, the combiner, the grant
        path of carriers 2 and 3
 
-The packer holds about 1,300 um2 of cells, which would fill 57% of the
-38.8 um between the keep-out and the middle column, so its fence continues east
+The packer holds 1,429.8 um2 of cells in the routed top of run ``ninth_pass``
+(``make top-fence-report``), which would fill 62% of the 38.8 um between the
+keep-out and the middle column over the spine's 59.13 um, so its fence
+continues east
 in the spine band. A strip of 8.64 um along the banks' pin edge stays with the
 east column, so that the read side reaches every read pin and the gap between
 the banks. The reset synchronizer ``u_reset_sync`` belongs to no fence: it
@@ -196,8 +201,8 @@ Edge        Layer    Pins, in order
 West        M4       the four symbol streams inside the spine band, 40
                      pins each at 0.288 um, from north to south carrier
                      0, 2, 3 and 1
-East        M6       the HARQ streams from 12.5 to 220.2 um at 0.32 um,
-                     clear of the M6 straps: stored and combined
+East        M6       the HARQ streams from 13.456 to 219.856 um at
+                     0.32 um, clear of the M6 straps: stored and combined
                      bits of each LLR side by side, handshakes and user
                      fields between LLR 23 and 24, unused bits 240 to 255
                      at the north end
@@ -210,9 +215,10 @@ Each pin is 96 nm long, as wide as the layer's wires, and centred on a track.
 The east pins reach the combiner over the banks on M5 to M7, because the banks
 block only M1 to M4. Since run ``second_pass`` they spread over most of the
 east edge, so that the combiner's registers spread along the banks' west
-edges. Packed at 0.192 um
-around mid-height, every east wire ran through the gap between the banks, and
-global routing overflowed there (run ``first_pass``).
+edges. In the pin table of run ``ninth_pass`` (:doc:`pins`) their centres
+run from 13.456 to 219.856 um. Packed at 0.192 um around mid-height, every
+east wire ran through the gap between the banks, and global routing
+overflowed there (run ``first_pass``).
 
 The top routes signals on M2 to M7, clocks on M4 to M7, and M8 and M9 carry
 only supplies. Global routing holds back 60% of M2, 50% of M3 and 20% of M4
@@ -300,8 +306,9 @@ of the violating nets in passes that use one thread, and on the top such a
 pass took 53 minutes for one violation (run ``fourth_pass``). Any violations
 left are unrouted and routed again by ``make top-eco`` with its own changes.
 With the packer's write register in bit order and 60% and 50% of M2 and M3
-held back in global routing, the route of run ``seventh_pass`` needed five
-passes and 1 h 25 min to end clean.
+held back in global routing, the route of run ``ninth_pass`` left 6,577
+violations after its first pass and 5 after its sixth, in 1 h 26 min. The
+ECO's routing loop of that run cleared them in one attempt of 25.0 minutes.
 
 ``make top-eco`` (``mk/eco.mk``) repairs timing and slew on the route stage's
 database with ``flow/llr_top/eco.tcl``, timed on a fresh extraction of it at
@@ -315,6 +322,12 @@ drops. The stage runs these steps:
   20 ps of the 320 ps limit, next to the driver when the driver's own pin is
   among them and at the centre of those pins otherwise.
 * It resizes for setup without new buffers.
+* It measures the top's side of every function-mode partition input against
+  its budget, counting from the partition clock pin's arrival plus the
+  partition's mean register arrival, brought to midway by the derates. A pin
+  within ``TOP_ECO_BUDGET_MARGIN`` (5 ps) of its maximum gets each cell of its
+  worst path one drive strength up, and a pin within 5 ps of its minimum gets
+  a delay cell in the hold repair below.
 * It gives each endpoint under 4 ps of hold slack an HB delay cell of its own
   in front of its pin, the smallest that brings it to 4 ps, while the
   endpoint keeps at least 40 ps of setup slack. The resizer's own hold repair
@@ -333,7 +346,11 @@ attempts in all. While it runs, the routed nets give up their non-default
 rules, which would otherwise hold violations against the new wires, and they
 get them back afterwards. The stage reports the worst west and east port
 paths at each corner before, after repair and after routing, and writes a
-result only when routing is clean.
+result only when routing is clean. In run ``ninth_pass``, before the budget
+step was added, the stage swapped no cell to SLVT, put 2 slew buffers and 36
+delay cells in, and left setup at +12.0 ps at SS and hold at +4.0 ps at FF in
+its own view.
+
 ``make top-final`` takes the ECO's result, and with ``TOP_FINAL_FROM=route``
 the route's own database, violations included.
 
@@ -402,80 +419,127 @@ path at the crossing pin. The top's side took up to 218 ps against budgets of
 60 ps of room for the ECO and a new placement, rounded up to 10 ps. The
 partition keeps the rest, which still leaves it more than 350 ps.
 
-Setup at SS in ps, from flat timing of run ``sixth_pass`` (the top side of
-``scan_*`` from that of run ``seventh_pass``, see below):
+The tables below measure the present layout, in flat timing of run
+``ninth_pass`` (both levels of ``make signoff`` at commit b5606ec). Every path
+of both levels meets setup and hold there, but seven budget items fail:
+
+* ``cfg_grant`` of ``u_carrier2`` at SS, whose top side takes 297.0 ps of
+  its 280 ps budget.
+* ``sym_*`` of ``u_carrier0`` and ``u_carrier1`` at FF, where the top side
+  changes the pins 4.2 and 1.6 ps before the minimum of 0.
+* ``llr_*`` of all four instances at FF, where the partition side holds the
+  pins 3.8 ps (``u_carrier0``, ``u_carrier1``) and 3.5 ps (``u_carrier2``,
+  ``u_carrier3``) short of the split that the minimum of -50 ps sets.
+
+Setup at SS in ps, worst of the four instances, from flat timing of run
+``ninth_pass``:
 
 ==================  ==========  ===============  ==========  =============
 Ports               Top side    Partition side   Budget B    Partition
                     measured    measured                     limit T-U-B
 ==================  ==========  ===============  ==========  =============
-``sym_*`` in        165.7       217.4            230         632
-``cfg_valid`` in    160.8       205.6            230         632
-``cfg_codes`` in    167.7       218.9            230         632
-``cfg_retx`` in     167.4       214.9            230         632
-``cfg_scale`` in    150.3       209.0            230         632
-``cfg_clip`` in     148.1       206.8            230         632
-``cfg_grant`` in    218.2       212.1            280         582
-``rst_n`` in        183.1       194.5            250         612
-``scan_*`` in       540.8       229.6            570         292
-``sym_ready`` out   96.1        154.7            160         702
-``llr_*`` out       183.4       255.2            250         612
-``scan_out`` out    464.8       217.4            540         322
+``sym_*`` in        133.5       215.1            230         632
+``cfg_valid`` in    143.1       207.1            230         632
+``cfg_codes`` in    136.1       218.1            230         632
+``cfg_retx`` in     129.0       198.6            230         632
+``cfg_scale`` in    113.7       217.6            230         632
+``cfg_clip`` in     118.3       214.7            230         632
+``cfg_grant`` in    297.0       205.8            280         582
+``rst_n`` in        135.4       174.2            250         612
+``scan_in`` in      552.8       215.5            570         292
+``sym_ready`` out   110.8       229.6            160         702
+``llr_*`` out       154.4       262.6            250         612
+``scan_out`` out    489.6       197.1            540         322
 ==================  ==========  ===============  ==========  =============
 
+``cfg_grant`` is the only row over its budget, and only ``u_carrier2`` fails
+(``u_carrier3`` takes 222.5 ps). The grants of ``u_carrier2`` and
+``u_carrier3`` come straight from ``u_bank_ctrl/grant[2]`` and ``grant[3]``
+in the east column, while carriers 0 and 1 take theirs from a stage register
+in the spine. On the path of ``u_carrier2`` at SS an SDFHx1 drives 20.1 fF
+with a 262 ps slew (158.9 ps), and an INVx1 drives the wire to the partition
+(88.1 ps). From the clock tree on, the flow and the ECO link the partition's
+real view, in which the same path has 419.3 ps of slack, so nothing held the
+top to the budget (see `Partition views`_). The ECO's budget step (see
+`Routing and finish`_) came after this layout and was tried on a copy of its
+route in run ``ninth_pass``. It sized the grant register to SDFHx2 and the
+inverter to INVx2, and flat timing then read 207.1 ps of 280 ps, while setup
+in the top at SS fell from +5.3 to +3.5 ps. The layout in these tables does
+not have that step.
+
 The scan ports run straight to the top's south pins through a port buffer, so
-their budgets carry the top's own 360 ps for those ports and its wire; flat
-timing of the partition of run ``seventh_pass`` with the top of run ``sixth_pass`` read 540.8 ps
-on ``scan_in`` of ``u_carrier3``, so the input budget is 570 ps.
+their budgets carry the top's own 360 ps for those ports and its wire. Flat
+timing of the partition of run ``seventh_pass`` with the top of run
+``sixth_pass`` read 540.8 ps on ``scan_in`` of ``u_carrier3``, so the input
+budget is 570 ps. In run ``ninth_pass`` the top side of ``scan_in`` is
+552.8 ps (``u_carrier2``). ``scan_en`` and ``test_mode`` are constant in
+function mode and are timed in scan shift (below).
 
-The hold margins below were measured with every minimum at 0. A margin is the
-time by which that side clears the split, so a negative top margin on an
-output means that the top's capture register needs the pin held past the
-mean arrival plus 8 ps.
+A hold margin is the time by which that side clears the split that the
+minimum m sets, so a negative margin fails. On an input, a negative top margin
+means that the top changes the pin earlier than m after the mean arrival. On
+an output, a negative partition margin means that the partition does not hold
+the pin until 8 ps - m.
 
-Hold, margins at m = 0 in ps, from flat timing of run ``sixth_pass``:
+Hold margins in ps against the minimum m, worst of the four instances, from
+flat timing of run ``ninth_pass``:
 
 ==================  ========  ============  ========  ============  ========
 Ports               Top SS    Partition SS  Top FF    Partition FF  Minimum
                                                                     m
 ==================  ========  ============  ========  ============  ========
-``sym_*`` in        45.7      79.3          18.2      22.6          0
-``cfg_valid`` in    55.7      96.4          27.3      31.1          0
-``cfg_codes`` in    66.7      97.7          30.3      32.1          0
-``cfg_retx`` in     68.8      96.0          33.9      32.0          0
-``cfg_scale`` in    62.8      90.8          27.6      28.4          0
-``cfg_clip`` in     61.6      75.9          27.6      21.8          0
-``cfg_grant`` in    51.0      84.7          21.8      22.6          0
-``rst_n`` in        79.5      89.9          37.7      26.1          0
-``scan_*`` in       44.7      69.7          25.0      25.8          0
-``sym_ready`` out   -2.1      72.4          -4.0      33.0          -50
-``llr_*`` out       -45.0     60.1          -29.8     28.0          -50
-``scan_out`` out    94.3      44.2          61.1      15.1          0
+``sym_*`` in        9.2       76.5          -4.2      21.2          0
+``cfg_valid`` in    24.3      97.3          7.8       31.4          0
+``cfg_codes`` in    27.9      98.5          11.3      32.1          0
+``cfg_retx`` in     33.0      83.3          15.4      25.2          0
+``cfg_scale`` in    25.7      82.5          4.8       25.0          0
+``cfg_clip`` in     25.2      82.7          4.3       24.2          0
+``cfg_grant`` in    27.5      65.9          7.7       17.7          0
+``rst_n`` in        17.7      74.4          3.1       20.4          0
+``scan_in`` in      39.2      57.5          17.0      21.4          0
+``sym_ready`` out   53.2      86.3          50.6      14.4          -50
+``llr_*`` out       19.0      47.5          28.2      -3.8          -50
+``scan_out`` out    105.9     68.4          67.8      28.1          0
 ==================  ========  ============  ========  ============  ========
 
-On the inputs both sides clear the split at 0 by 18 ps or more at FF, so the
-minimum stays 0 and the margins are shared about evenly. On ``llr_*`` and
-``sym_ready`` the top's capture registers need the pin held past the split:
-they may be clocked up to 30 ps after the partition's mean arrival (the skew
-window at port registers) and need up to 15 ps of hold time at SS, and the
-wire from the pin adds almost no delay. The worst top margin, -45.0 ps at SS,
-also exceeds the partition's FF margin of 28.0 ps, so no split at 0 or below
-could pass both levels as they were routed. The minimum of -50 ps gives the
-top its 45 ps and 5 ps of room, and the partition must hold these outputs
-until 58 ps after its mean arrival. The partition's flow repairs hold on these
-outputs 20 ps beyond that minimum at FF (``constraints/llr_carrier/flow.sdc``),
-on outputs that keep more than 350 ps of setup room: flat timing takes each
-register's clock midway between its early and late arrival, with no credit for
-the partition's own common clock path, and read the partition's side of
-``llr_*`` 10.9 ps short of the minimum that its own sign-off met with 8.2 ps
-to spare (run ``seventh_pass``).
+Two rows fail, both at FF: the top side of ``sym_*`` and the partition side of
+``llr_*``. The top side of ``sym_*`` fails because the top's own timing counts
+the partitions' registers earlier than flat timing clocks them, as
+:doc:`clocking` explains. The ECO's budget step measures the same pins of
+``u_carrier0`` at +9.8 ps, so in the trial of run ``ninth_pass`` it found no
+pin to delay.
+
+The minimum of 0 on the inputs was set when both sides of every input cleared
+the split at 0 by 18 ps or more at FF (run ``sixth_pass``). On ``llr_*`` and
+``sym_ready`` the top's capture registers need the pin held past the mean
+arrival. They may be clocked up to 30 ps after the partition's mean arrival
+(the skew window at port registers) and need up to 15 ps of hold time at SS,
+and the wire from the pin adds almost no delay. With every minimum at 0, flat
+timing of run ``sixth_pass`` read the top's margin on ``llr_*`` at -45.0 ps at
+SS, which also exceeds the partition's FF margin of 28.0 ps in that run, so no
+split at 0 or below could pass both levels as they were routed. The minimum of
+-50 ps gives the top its 45 ps and 5 ps of room, and the partition must hold
+these outputs until 58 ps after its mean arrival. The partition's flow repairs
+hold on these outputs 20 ps beyond that minimum at FF
+(``constraints/llr_carrier/flow.sdc``), on outputs that keep more than 350 ps
+of setup room. This is because flat timing takes each register's clock midway
+between its early and late arrival, with no credit for the partition's own
+common clock path, and read the partition's side of ``llr_*`` 10.9 ps short
+of the minimum that its own sign-off met with 8.2 ps to spare (run
+``seventh_pass``). With that repair, flat timing of run ``ninth_pass`` still
+reads the partition's side 3.5 to 3.8 ps short, while the partition's own
+sign-off of the same run passes output hold at FF with +22.4 ps
+(``llr_data[26]``). The cause of this difference was not found in that run.
 
 In scan shift at 10 ns every partition port gets 4 ns, as the top's own ports
 do, except where a port runs straight to the top's pins (``rst_n``,
-``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``): those carry the top's
+``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``). Those carry the top's
 4 ns and its wire, which took up to 744 ps (``scan_en``) in flat timing of run
 ``sixth_pass``, so they get 5 ns. ``llr_*`` and ``sym_ready`` keep their
-minimum of -50 ps in scan shift.
+minimum of -50 ps in scan shift. In flat timing of run ``ninth_pass`` the wire
+of ``scan_en`` takes up to 695.8 ps (``u_carrier0``), and setup in scan shift
+has 4.1 ns or more to spare. Hold in scan shift gives the same margins on the
+function ports as above, so the same six items fail at FF.
 
 The budgets are in ``constraints/llr_carrier/budgets.tcl`` as ``{min max}``
 pairs. Sign-off times the partition with them and checks them against the
@@ -503,6 +567,9 @@ Target                     What it checks
                            line on the top's track grid of its layer, in all four
                            positions.
 =========================  =========================================================
+
+Both checks passed on the routed top of run ``ninth_pass``: the widest plain
+area was 10.80 um, and none of the 4 x 118 partition pin shapes was off track.
 
 ``make check-channels-case`` and ``make check-pin-tracks-case`` run each check on
 its bad case in ``tests/cases`` and pass only when the check fails there. The
