@@ -415,4 +415,15 @@ macros.
      - 0; SIGNOFF PASS
      - 4,519
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass` and :doc:`ninth_pass`.
+   * - tenth_pass
+     - llr_top
+     - final, sign-off (make signoff at af6a401, ECO with the budget step)
+     - 1
+     - +13.3
+     - 0
+     - +4.0
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,520
+
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass` and :doc:`tenth_pass`.

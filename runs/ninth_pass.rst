@@ -110,8 +110,9 @@ targets-top                PASS      keep-out 48.06 um, 3.04% of the die
 channels                   PASS      widest plain area 10.80 um of 12
 pin-tracks                 PASS      4 x 118 pin shapes, 0 off track
 vt                         PASS      SLVT 7.54% (partition), 18.92% (top)
-scan                       PASS      20 chains and 327 clock gates shifted on
-                                     the routed netlists (1,218 s)
+scan                       PASS      20 chains (top 1,691 to 1,692 flops,
+                                     partitions 981 to 982) and 327 clock gates
+                                     shifted on the routed netlists (1,218 s)
 fourstate                  PASS      both levels, RTL and netlists
 flat-timing                FAIL      7 budget items (below)
 ir-share                   PASS      partition 0.323%, top 1.584%, together

@@ -16,43 +16,41 @@ The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-`make signoff` at commit b5606ec (run `ninth_pass`, `runs/ninth_pass.rst`)
+`make signoff` at commit af6a401 (run `tenth_pass`, `runs/tenth_pass.rst`)
 gives **SIGNOFF PASS at both levels**: the partition `llr_carrier` with setup
-+11.1 ps at SS and hold +4.2 ps at FF, the top `llr_top` with setup +13.2 ps
++11.1 ps at SS and hold +4.2 ps at FF, the top `llr_top` with setup +13.3 ps
 and hold +4.0 ps, in both modes. Every own check of that run passes except
-flat timing: flat timing of both levels meets setup and hold on every path at
-SS and FF in both modes (worst setup +5.3 ps, worst hold +2.3 ps), but 7 of
-its partition budget items fail, so the design is **not closed** against its
-budgets. The items, their figures and causes are in `signoff/pending`.
-The RTL is frozen (see the specification's section on the freeze).
+flat timing. Flat timing of both levels meets setup and hold on every path at
+SS and FF in both modes (worst setup +3.5 ps, worst hold +2.3 ps), but 6 of
+its partition budget items fail at FF, so the design is **not closed**
+against its budgets. The items, their figures and causes are in
+`signoff/pending`. The commits after af6a401 change only records and
+documents. The RTL is frozen (see the specification's section on the
+freeze).
 
-This commit adds a port budget step to the top's ECO stage
-(`flow/llr_top/eco.tcl`), which sizes up the cells of a partition input whose
-top side is over its budget. Run on a copy of the route of run `ninth_pass`,
-it took `cfg_grant` of `u_carrier2` from 297.0 to 207.1 of 280 ps in flat
-timing and left the other items as they were. Since the ECO is a stage
-input, `make signoff` at this commit rebuilds the top from its ECO stage on,
-and had not been run when this README was written.
+The run before it (`ninth_pass`, `make signoff` at b5606ec) gave the same
+verdicts with one more failing budget item, `cfg_grant` of `u_carrier2` at
+297.0 of 280 ps, which the ECO's new port budget step took to 207.1 ps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | run `ninth_pass` |
-| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | run `ninth_pass` |
-| Clock, top, setup at SS | 889 ps | +13.2 ps routed, sign-off; flat across both levels +5.3 ps (in the top) | run `ninth_pass` |
-| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | run `ninth_pass` |
-| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, run `ninth_pass` |
-| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,618 standard cells in the final layout | sign-off and `make check-vt`, run `ninth_pass` |
-| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `ninth_pass` |
-| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, run `ninth_pass` |
+| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | run `tenth_pass` |
+| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | run `tenth_pass` |
+| Clock, top, setup at SS | 889 ps | +13.3 ps routed, sign-off; flat across both levels +3.5 ps (in the top) | run `tenth_pass` |
+| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | run `tenth_pass` |
+| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, run `tenth_pass` |
+| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,618 standard cells in the final layout | sign-off and `make check-vt`, run `tenth_pass` |
+| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `tenth_pass` |
+| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, run `tenth_pass` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
-| SLVT share | at most 35% per level | partition 7.54%, top 18.92% of cells, routed | `make check-vt`, run `ninth_pass` |
-| Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `ninth_pass` |
-| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `ninth_pass` |
-| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, run `ninth_pass` |
-| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.11 mW at TT, partitions at their own figure | sign-off, run `ninth_pass` |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, run `ninth_pass` |
-| Flat timing | budgets met across the hierarchy, both modes | every path met; 7 budget items fail: `cfg_grant` of `u_carrier2` at SS (top 297.0 of 280 ps), `sym_*` of `u_carrier0` and `u_carrier1` at FF (top side -4.2 and -1.6 ps), `llr_*` of all four at FF (partition side -3.8 to -3.5 ps), the last two in both modes | `make flat-timing`, run `ninth_pass` |
+| SLVT share | at most 35% per level | partition 7.54%, top 18.92% of cells, routed | `make check-vt`, run `tenth_pass` |
+| Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `tenth_pass` |
+| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `tenth_pass` |
+| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, run `tenth_pass` |
+| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.11 mW at TT, partitions at their own figure | sign-off, run `tenth_pass` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, run `tenth_pass` |
+| Flat timing | budgets met across the hierarchy, both modes | every path met; 6 budget items fail at FF in both modes: `sym_*` of `u_carrier0` and `u_carrier1` (top side -4.2 and -1.6 ps), `llr_*` of all four (partition side -3.8 to -3.5 ps) | `make flat-timing`, run `tenth_pass` |
 
 The open items, each with its reason, are in `signoff/pending`.
 
@@ -83,10 +81,11 @@ project's target checks.
 | `make top-place` | the top through detailed placement, after the partition's abstract |
 | `make top-grt` | the top through clock tree and global routing, from the routed partition's views |
 | `make top-route` | the top through detailed routing (five passes, 12 threads) |
-| `make top-eco` | timing, slew and hold repair of the routed top with local rerouting, which also takes on the route's own violations; writes a result only at 0 violations |
+| `make top-eco` | timing, slew, hold and partition input budget repair of the routed top with local rerouting, which also takes on the route's own violations; writes a result only at 0 violations |
 | `make top-final` | the top through GDS from the ECO's result; `TOP_FINAL_FROM=route` takes the route's own database, violations included |
-| `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
+| `make signoff` | both levels to GDS, `signoff` on each beside the project's own checks; `SIGNOFF_RUN_ARGS=--record` writes `runs/signoff.csv` |
 | `make top-image-final` | a picture of the top's GDS (M3 to M9) |
+| `make top-fence-report` | the cell area in each fence of the placed top (`TOP_CHECK_DB` names another database) |
 | `make top-image-layout` | a floorplan picture of the finished top: partitions, banks, keep-out, fences and cells |
 | `make flat-timing` | flat timing of both levels at SS and FF from their final netlists and SPEF |
 | `make views` | the hand-off views of both levels in `build/views`, from their final databases as they stand: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode and `notes.txt`; `make views-selftest` runs each check on a bad input |
