@@ -266,6 +266,7 @@ What was not run
 ----------------
 
 The budget step of the ECO was judged on the scratch copy through the finish
-stage and flat timing only; ``signoff`` did not run on that copy. ``make
+stage and flat timing only; ``signoff`` did not run on that copy in this
+run. Run ``tenth_pass`` took that copy into the build cache and signed it off. ``make
 views-selftest`` and the checks' own selftests were not run in this run. The
 flat-timing items above are open (``signoff/pending``).
