@@ -28,7 +28,7 @@ load_ff = 4
 name = "sym_*"
 modes = ["func"]
 input_ns = [0.0, 0.230]
-output_ns = [-0.050, 0.160]
+output_ns = [-0.040, 0.160]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -49,7 +49,7 @@ load_ff = 4
 [[timing.port]]
 name = "llr_*"
 modes = ["func"]
-output_ns = [-0.050, 0.250]
+output_ns = [-0.040, 0.250]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -108,14 +108,14 @@ load_ff = 4
 [[timing.port]]
 name = "sym_ready"
 modes = ["shift"]
-output_ns = [-0.050, 4.0]
+output_ns = [-0.040, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "llr_*"
 modes = ["shift"]
-output_ns = [-0.050, 4.0]
+output_ns = [-0.040, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

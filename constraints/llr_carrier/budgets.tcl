@@ -8,9 +8,10 @@
 # side measured 450 ps or more below its limit. A minimum is the split for
 # hold: on an input, the top guarantees that the pin changes no earlier than
 # the minimum after the mean arrival; on an output, the partition holds the pin
-# until the hold uncertainty less the minimum. The top's registers that capture
-# partition outputs may be clocked up to 30 ps after the partition's mean
-# arrival and need up to 15 ps of hold at SS, so outputs get -50 ps. The test
+# until the hold uncertainty less the minimum. The outputs that the top
+# captures get -40 ps: against -50 ps, flat timing of run tenth_pass read the
+# top's side of llr_* at 19.0 ps or more of margin at SS and 28.2 ps at FF, and
+# the partition's side 3.8 ps short at FF, so 10 ps move to the partition. The test
 # ports run straight to the top's south pins, so they also carry the top's own
 # 360 ps port budget and its wire, which took up to 540.8 ps of scan_in in
 # flat timing. Values are {min max} in ps, counted from the mean clock
@@ -31,8 +32,8 @@ set input_budget {
 }
 
 set output_budget {
-    sym_ready   {-50 160}
-    llr_*       {-50 250}
+    sym_ready   {-40 160}
+    llr_*       {-40 250}
     scan_out*   {0 540}
 }
 
@@ -48,6 +49,6 @@ set shift_port_budget {
     scan_en     {0 5000}
     test_mode   {0 5000}
     scan_out*   {0 5000}
-    sym_ready   {-50 4000}
-    llr_*       {-50 4000}
+    sym_ready   {-40 4000}
+    llr_*       {-40 4000}
 }

@@ -13,14 +13,18 @@ source [expr {[info exists ::env(CARRIER_CONSTRAINTS)] ? $::env(CARRIER_CONSTRAI
 set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode rst_n}]
 set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode rst_n}]
 
-# Hold the outputs that the top captures 20 ps past their minimum
-# Flat timing splits hold at the mean of each register's early and late clock
-# arrival, with no credit for the partition's own common clock path. At FF it
-# read the partition's side of llr_* 10.9 ps short of the -50 ps minimum that
-# the partition's own sign-off met with 8.2 ps to spare (run seventh_pass), so
-# the flow repairs these outputs 20 ps beyond the budget.
+# Hold the outputs that the top captures 30 ps past their minimum
+# Sign-off counts an output's hold from its reference register's early clock
+# arrival, flat timing from the mean of every register's early and late
+# arrival, with the top's early-derated clock path ahead of the partition's.
+# On the routed partition of run tenth_pass at FF, the reference register's
+# early arrival came 10.7 ps before the mean (144.1 and 154.8 ps), and the
+# earliest llr_* output changed 61.2 ps after the mean alone and 54.2 ps after
+# it in flat timing. Sign-off read llr_* hold 22.4 ps above the -50 ps minimum
+# of that run where flat timing read 3.8 ps below it, so the flow repairs these
+# outputs 30 ps beyond the budget: -70 ps, as before the budget moved to -40.
 foreach {pattern budget} $output_budget {
     if {$pattern in {sym_ready llr_*}} {
-        set_output_delay {*}$outside -min [expr {[lindex $budget 0] - 20}] [get_ports -filter "direction == output" $pattern]
+        set_output_delay {*}$outside -min [expr {[lindex $budget 0] - 30}] [get_ports -filter "direction == output" $pattern]
     }
 }

@@ -188,6 +188,11 @@ proc llr_mean_arrival {pins side} {
 # partitions' mean at FF (run sixth_pass), and flat timing read input-port
 # hold 6 ps worse than the top alone. The view's max_clock_tree_path is the
 # latest register and put the top's registers 50 ps late (run first_pass).
+# The partition's registers count under an ideal edge at its pin. Under the
+# edge that the top brings they sit later (port_arrival.tcl), but here the
+# placement estimate gives the pins 88 to 97 ps of transition where the routed
+# top gave 49 to 69 ps (the build of run ninth_pass), so the ECO counts the
+# transition on the routed wires instead (eco.tcl).
 set_propagated_clock [all_clocks]
 set insertion [dict create \
   max [llr_carrier_port_arrival slow all] \

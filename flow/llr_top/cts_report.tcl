@@ -52,6 +52,57 @@ proc llr_carrier_port_arrival {corner {which port}} {
   return $mean
 }
 
+# The same under an edge of a given transition at the clock pin, in ps
+# which is port or all, early at FF and late at SS, or port_mid or all_mid,
+# midway between early and late. The file's lines after the first give the
+# transition and the four means under it; between two lines the arrival is
+# interpolated, and a transition beyond the last line stops the caller.
+proc llr_carrier_arrival_under {corner which slew} {
+  set column [lsearch -exact {port all port_mid all_mid} $which]
+  if {$column < 0} {
+    error "llr_carrier_arrival_under: '$which' is none of port, all, port_mid, all_mid"
+  }
+  set path [file join [file dirname [llr_carrier_view $corner]] llr_carrier_${corner}_port_arrival.txt]
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set points {}
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != 5} {
+      error "$path: unreadable line '$line'"
+    }
+    foreach value $line {
+      if {![string is double -strict $value]} {
+        error "$path: unreadable line '$line'"
+      }
+    }
+    lappend points [list [lindex $line 0] [lindex $line [expr {$column + 1}]]]
+  }
+  if {[llength $points] < 2 || [lindex $points 0 0] != 0} {
+    error "$path: no arrivals under edges from 0 ps; make top-abstract writes them"
+  }
+  if {![string is double -strict $slew] || $slew < 0.0} {
+    error "llr_carrier_arrival_under: transition '$slew' is not a time"
+  }
+  foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+    lassign $low low_slew low_arrival
+    lassign $high high_slew high_arrival
+    if {$slew <= $high_slew} {
+      return [expr {$low_arrival + ($slew - $low_slew) * ($high_arrival - $low_arrival) / ($high_slew - $low_slew)}]
+    }
+  }
+  error "llr_carrier_arrival_under: a transition of $slew ps at the partition clock pin lies beyond $path"
+}
+
+# Clock arrival at a partition's registers through its clock pin, in ps
+# The pin's arrival plus the partition's mean under the pin's transition, late
+# at the slow corner, early at the fast one.
+proc llr_carrier_register_arrival {pin corner {which all}} {
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  expr {[get_property $pin arrival_${side}_rise]
+        + [llr_carrier_arrival_under $corner $which [get_property $pin slew_${side}_rise]]}
+}
+
 # Clock pins of the top's own registers, without the macros'
 proc llr_is_macro {pin} {
   [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock
@@ -123,14 +174,15 @@ proc llr_clock_report {stage} {
 
   # Partition clock pins
   foreach {corner side} $corners {
-    set insertion [llr_carrier_port_arrival $corner]
-    set latency [llr_carrier_port_arrival $corner all]
     set mean [dict get $stats $corner]
     foreach pin [get_pins u_carrier*/clk] {
       set arrival [get_property $pin arrival_${side}_rise]
-      puts [format "%s clock: %s corner, %s at %.1f ps, its port registers at %.1f ps (%+.1f ps from the mean), its registers at %.1f ps (%+.1f ps)" \
-        $stage $corner [get_full_name $pin] $arrival [expr {$arrival + $insertion}] \
-        [expr {$arrival + $insertion - $mean}] [expr {$arrival + $latency}] [expr {$arrival + $latency - $mean}]]
+      set slew [get_property $pin slew_${side}_rise]
+      set port_registers [llr_carrier_register_arrival $pin $corner port]
+      set registers [llr_carrier_register_arrival $pin $corner all]
+      puts [format "%s clock: %s corner, %s at %.1f ps with %.1f ps transition, its port registers at %.1f ps (%+.1f ps from the mean), its registers at %.1f ps (%+.1f ps)" \
+        $stage $corner [get_full_name $pin] $arrival $slew $port_registers \
+        [expr {$port_registers - $mean}] $registers [expr {$registers - $mean}]]
     }
     foreach pin [get_pins */u_macro/clk] {
       set arrival [get_property $pin arrival_${side}_rise]

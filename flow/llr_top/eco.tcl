@@ -366,9 +366,13 @@ log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
 # read cfg_grant of u_carrier2 at 297.0 of 280 ps at SS (an SDFHx1 and an
 # INVx1 drove the wire from the east column), and sym_* of u_carrier0 and
 # u_carrier1 changing 4.2 and 1.6 ps before their minimum of 0 at FF.
-# Here the reference is the partition clock pin's arrival plus the partition's
-# mean register arrival (make top-abstract), late at SS and early at FF,
-# brought to midway by the derates of the flow SDC (1.05 and 0.95). A pin
+# Here the reference is the partition clock pin's arrival, late at SS and
+# early at FF and brought to midway by the derates of the flow SDC (1.05 and
+# 0.95), plus the partition's mean register arrival midway, under the
+# transition at the pin (make top-abstract). Counted from an ideal edge at the
+# pin and with the derates alone, the reference of run ninth_pass lay 14 ps
+# before flat timing's at FF: the ECO read sym_i[6] of u_carrier0 9.8 ps above
+# its minimum where flat timing read it 4.2 ps below. A pin
 # within ECO_BUDGET_MARGIN ps of its maximum gets each cell of its worst path,
 # from the pin back to the launching register, one drive strength up, for at
 # most four rounds. A pin within the margin of its minimum gets a delay cell
@@ -376,7 +380,6 @@ log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
 source $::env(TOP_FLOW)/cts_report.tcl
 source $::env(ECO_BUDGETS)
 set budget_margin $::env(ECO_BUDGET_MARGIN)
-set budget_insertion [dict create slow [llr_carrier_port_arrival slow all] fast [llr_carrier_port_arrival fast all]]
 set budget_late_derate 1.05
 set budget_early_derate 0.95
 
@@ -393,8 +396,10 @@ proc eco_input_budget {port} {
 # Midway reference arrivals of a partition instance at SS and FF
 proc eco_budget_reference {inst} {
   set clock_pin [get_pins $inst/clk]
-  list [expr {([get_property $clock_pin arrival_max_rise] + [dict get $::budget_insertion slow]) / $::budget_late_derate}] \
-       [expr {([get_property $clock_pin arrival_min_rise] + [dict get $::budget_insertion fast]) / $::budget_early_derate}]
+  list [expr {[get_property $clock_pin arrival_max_rise] / $::budget_late_derate
+              + [llr_carrier_arrival_under slow all_mid [get_property $clock_pin slew_max_rise]]}] \
+       [expr {[get_property $clock_pin arrival_min_rise] / $::budget_early_derate
+              + [llr_carrier_arrival_under fast all_mid [get_property $clock_pin slew_min_rise]]}]
 }
 
 # Top side of one partition input: name, setup share, budget max, hold margin
