@@ -82,14 +82,31 @@ at SS and -6.6 ps at FF.
 Flat timing of run ``ninth_pass`` clocks the partitions' registers later than
 this. On average the top's registers run at 397.3 ps at SS and 241.3 ps at FF,
 and the partitions' at 403.9 to 414.2 ps at SS and 248.0 to 258.3 ps at FF.
-One cause is the clock edge at the partition pin. ``port_arrival.tcl``
-measures the partition with an ideal edge there, while the top brings the
-clock to ``u_carrier0`` and ``u_carrier1`` with 69 ps of slew at SS and to
-``u_carrier2`` and ``u_carrier3`` with 49 ps. The same measurement with a 30
-ps edge gave 137.1 ps at FF, 5.8 ps later, in a scratch measurement of run
-``ninth_pass`` that is not a flow stage. The top's own timing therefore counts
-the hold of ``sym_*`` from a point 11 to 14 ps earlier at FF than flat timing
-does, and two items of the partition budgets fail on it (:doc:`floorplan`).
+One cause is the clock edge at the partition pin, which ``port_arrival.tcl``
+first measured under an ideal edge. In flat timing of run ``tenth_pass`` the
+top brings the clock to the first buffers inside ``u_carrier0`` and
+``u_carrier1`` with 61 to 65 ps of transition at FF (67 to 76 ps at SS), and
+inside ``u_carrier2`` and ``u_carrier3`` with 39 to 45 ps (49 to 55 ps).
+``port_arrival.tcl`` therefore also writes the partition's means under edges of
+0 to 120 ps in steps of 20 ps, early or late and midway between the two. Under
+a 60 ps edge the mean over all registers moves from 131.2 to 140.5 ps (early)
+at FF and from 253.5 to 270.0 ps (late) at SS, on the partition of run
+``ninth_pass``. At FF the midway lies 7.7% after the early arrival there
+(141.3 ps for 131.2 ps), more than the 5.3% that the derates alone give.
+
+The tree still lines the top up with the partitions under an ideal edge,
+because at the tree stage the placement estimate gives the partition pins 88
+to 97 ps of transition, where the routed top of run ``ninth_pass`` gave 49 to
+69 ps at SS. The ECO (:doc:`floorplan`, section Routing and finish) counts
+each partition's registers midway under the transition of its routed pin.
+The budget step of ``eco.tcl``, run on its own in a scratch session on the
+layout of run ``tenth_pass``, puts ``u_carrier0``'s registers at 257.6 ps at
+FF, midway, where flat timing reads 257.5 ps, and reads the top's side of
+``sym_i[6]`` 3.2 ps under its minimum, where flat timing reads 4.2 ps under
+it. Counted from an ideal edge with the derates alone, the ECO of that run had
+put the registers at 244.6 ps and read the same pin 9.8 ps above its minimum.
+At SS it puts them at 417.2 ps, 4.4 ps later than flat timing's 412.8 ps, so
+it reads the top's setup share of the partition inputs that much smaller.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free so that shift paths
 get hold repair. The top's chains keep the registers of each clock net

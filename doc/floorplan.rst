@@ -570,6 +570,8 @@ Target                     What it checks
 
 Both checks passed on the routed top of run ``ninth_pass``: the widest plain
 area was 10.80 um, and none of the 4 x 118 partition pin shapes was off track.
+``make check-channels`` measures on a grid of 0.27 um and rounds a square up
+to it, so it reads the 10.368 um column channel as 10.80 um.
 
 ``make check-channels-case`` and ``make check-pin-tracks-case`` run each check on
 its bad case in ``tests/cases`` and pass only when the check fails there. The

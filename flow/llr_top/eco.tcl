@@ -448,6 +448,13 @@ proc eco_budget_table {} {
 }
 
 proc eco_budget_report {stage} {
+  foreach cell [get_cells u_carrier*] {
+    set inst [get_full_name $cell]
+    set clock_pin [get_pins $inst/clk]
+    lassign [eco_budget_reference $inst] late early
+    utl::info FLW 977 [format "eco: %s, %s registers midway at %.1f ps at SS and %.1f ps at FF, pin transition %.1f and %.1f ps" \
+      $stage $inst $late $early [get_property $clock_pin slew_max_rise] [get_property $clock_pin slew_min_rise]]
+  }
   set worst_setup ""
   set worst_hold ""
   foreach row [eco_budget_table] {
