@@ -647,19 +647,39 @@ dict for {name reason} $hold_skipped {
 }
 
 # Delay the partition inputs under their minimum
-# Each gets the smallest delay cell that brings it to the margin, next to the
-# partition's pin.
+# Each gets the smallest delay cell that brings it to the margin, 1 um outside
+# the partition's edge at its pin. Placed on the pin itself, inside the
+# partition's outline, the cells were moved off it toward the partition's
+# origin, which stands for the load: in the first build with this step the
+# delay cells of u_carrier0 and u_carrier1 ended 25 um west of their pins, at
+# x = 1.2 to 2.5 um, and sym_q[14] of u_carrier1 took 233.4 ps of its 230 ps
+# at SS once routed.
 set budget_delays 0
 dict for {name pin} $budget_hold_pins {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  if {!$found} {
-    error "eco: partition pin $name has no shape"
+  set term [sta::sta_to_db_pin $pin]
+  set box [$term getBBox]
+  set edge [[$term getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMin] <= [$edge yMin]} {
+    set y [expr {[$edge yMin] - $microns}]
+  } elseif {[$box yMax] >= [$edge yMax]} {
+    set y [expr {[$edge yMax] + $microns}]
+  } elseif {[$box xMin] <= [$edge xMin]} {
+    set x [expr {[$edge xMin] - $microns}]
+  } elseif {[$box xMax] >= [$edge xMax]} {
+    set x [expr {[$edge xMax] + $microns}]
+  } else {
+    error "eco: partition pin $name lies on no edge of its partition"
   }
   incr hold_index
   set buffer eco_hold_$hold_index
   insert_buffer -buffer_cell [lindex $hold_masters 0] -load_pins $pin \
     -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
     -buffer_name $buffer -net_name ${buffer}_net
+  utl::info FLW 978 [format "eco: delay cell for %s at (%.2f, %.2f) um, pin at (%.2f, %.2f) um" $name \
+    [expr {double($x) / $microns}] [expr {double($y) / $microns}] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
   set buffer [eco_new_driver $pin [lindex $hold_masters 0]]
   foreach master $hold_masters {
     if {$master ne [lindex $hold_masters 0]} {
