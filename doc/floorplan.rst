@@ -308,7 +308,9 @@ left are unrouted and routed again by ``make top-eco`` with its own changes.
 With the packer's write register in bit order and 60% and 50% of M2 and M3
 held back in global routing, the route of run ``ninth_pass`` left 6,577
 violations after its first pass and 5 after its sixth, in 1 h 26 min. The
-ECO's routing loop of that run cleared them in one attempt of 25.0 minutes.
+route of run ``eleventh_pass`` gave the same six counts (6,577, 779, 398, 7, 7,
+5) in 1 h 16 min, and the ECO's routing loop cleared them with the ECO's own
+changes in one attempt of 22.2 minutes.
 
 ``make top-eco`` (``mk/eco.mk``) repairs timing and slew on the route stage's
 database with ``flow/llr_top/eco.tcl``, timed on a fresh extraction of it at
@@ -323,11 +325,13 @@ drops. The stage runs these steps:
   among them and at the centre of those pins otherwise.
 * It resizes for setup without new buffers.
 * It measures the top's side of every function-mode partition input against
-  its budget, counting from the partition clock pin's arrival plus the
-  partition's mean register arrival, brought to midway by the derates. A pin
-  within ``TOP_ECO_BUDGET_MARGIN`` (5 ps) of its maximum gets each cell of its
-  worst path one drive strength up, and a pin within 5 ps of its minimum gets
-  a delay cell in the hold repair below.
+  its budget, counting from the partition clock pin's arrival, brought to
+  midway by the derates, plus the partition's mean register arrival midway
+  under the transition at that pin (:doc:`clocking`). A pin within
+  ``TOP_ECO_BUDGET_MARGIN`` (5 ps) of its maximum gets each cell of its worst
+  path one drive strength up, and a pin within 5 ps of its minimum gets the
+  smallest delay cell that brings it to 5 ps, 1 um outside the partition's
+  edge at the pin.
 * It gives each endpoint under 4 ps of hold slack an HB delay cell of its own
   in front of its pin, the smallest that brings it to 4 ps, while the
   endpoint keeps at least 40 ps of setup slack. The resizer's own hold repair
@@ -346,10 +350,12 @@ attempts in all. While it runs, the routed nets give up their non-default
 rules, which would otherwise hold violations against the new wires, and they
 get them back afterwards. The stage reports the worst west and east port
 paths at each corner before, after repair and after routing, and writes a
-result only when routing is clean. In run ``ninth_pass``, before the budget
-step was added, the stage swapped no cell to SLVT, put 2 slew buffers and 36
-delay cells in, and left setup at +12.0 ps at SS and hold at +4.0 ps at FF in
-its own view.
+result only when routing is clean. In run ``eleventh_pass`` the stage swapped
+no cell to SLVT, put 2 slew buffers in, sized 2 cells up on ``cfg_grant`` of
+``u_carrier2``, and put 32 delay cells in front of partition inputs and 36 in
+front of endpoints (70 cells inserted, 2 resized). It left setup at +12.0 ps at
+SS and hold at +4.0 ps at FF in its own view, and the top's side of the
+partition inputs 60.5 ps below their maximum and 3.7 ps above their minimum.
 
 ``make top-final`` takes the ECO's result, and with ``TOP_FINAL_FROM=route``
 the route's own database, violations included.
@@ -420,59 +426,52 @@ path at the crossing pin. The top's side took up to 218 ps against budgets of
 partition keeps the rest, which still leaves it more than 350 ps.
 
 The tables below measure the present layout, in flat timing of run
-``ninth_pass`` (both levels of ``make signoff`` at commit b5606ec). Every path
-of both levels meets setup and hold there, but seven budget items fail:
-
-* ``cfg_grant`` of ``u_carrier2`` at SS, whose top side takes 297.0 ps of
-  its 280 ps budget.
-* ``sym_*`` of ``u_carrier0`` and ``u_carrier1`` at FF, where the top side
-  changes the pins 4.2 and 1.6 ps before the minimum of 0.
-* ``llr_*`` of all four instances at FF, where the partition side holds the
-  pins 3.8 ps (``u_carrier0``, ``u_carrier1``) and 3.5 ps (``u_carrier2``,
-  ``u_carrier3``) short of the split that the minimum of -50 ps sets.
+``eleventh_pass`` (both levels of ``make signoff`` at commit 98accf7). Every
+path of both levels meets setup and hold there, and every budget item passes
+at SS and FF in both modes. The run before it (``tenth_pass``) failed six
+items at FF: the top side of ``sym_*`` of ``u_carrier0`` and ``u_carrier1``,
+and the partition side of ``llr_*`` of all four instances against the
+minimum of -50 ps that these outputs had then. Run ``ninth_pass`` also failed
+``cfg_grant`` of ``u_carrier2`` at SS, at 297.0 ps of its 280 ps.
 
 Setup at SS in ps, worst of the four instances, from flat timing of run
-``ninth_pass``:
+``eleventh_pass``:
 
 ==================  ==========  ===============  ==========  =============
 Ports               Top side    Partition side   Budget B    Partition
                     measured    measured                     limit T-U-B
 ==================  ==========  ===============  ==========  =============
-``sym_*`` in        133.5       215.1            230         632
-``cfg_valid`` in    143.1       207.1            230         632
+``sym_*`` in        138.5       215.1            230         632
+``cfg_valid`` in    142.8       207.0            230         632
 ``cfg_codes`` in    136.1       218.1            230         632
-``cfg_retx`` in     129.0       198.6            230         632
+``cfg_retx`` in     129.3       198.7            230         632
 ``cfg_scale`` in    113.7       217.6            230         632
-``cfg_clip`` in     118.3       214.7            230         632
-``cfg_grant`` in    297.0       205.8            280         582
-``rst_n`` in        135.4       174.2            250         612
-``scan_in`` in      552.8       215.5            570         292
-``sym_ready`` out   110.8       229.6            160         702
+``cfg_clip`` in     118.3       214.5            230         632
+``cfg_grant`` in    222.5       205.8            280         582
+``rst_n`` in        135.3       174.2            250         612
+``scan_in`` in      554.7       215.5            570         292
+``sym_ready`` out   110.7       229.6            160         702
 ``llr_*`` out       154.4       262.6            250         612
-``scan_out`` out    489.6       197.1            540         322
+``scan_out`` out    487.7       197.1            540         322
 ==================  ==========  ===============  ==========  =============
 
-``cfg_grant`` is the only row over its budget, and only ``u_carrier2`` fails
-(``u_carrier3`` takes 222.5 ps). The grants of ``u_carrier2`` and
-``u_carrier3`` come straight from ``u_bank_ctrl/grant[2]`` and ``grant[3]``
-in the east column, while carriers 0 and 1 take theirs from a stage register
-in the spine. On the path of ``u_carrier2`` at SS an SDFHx1 drives 20.1 fF
-with a 262 ps slew (158.9 ps), and an INVx1 drives the wire to the partition
-(88.1 ps). From the clock tree on, the flow and the ECO link the partition's
-real view, in which the same path has 419.3 ps of slack, so nothing held the
-top to the budget (see `Partition views`_). The ECO's budget step (see
-`Routing and finish`_) came after this layout and was tried on a copy of its
-route in run ``ninth_pass``. It sized the grant register to SDFHx2 and the
-inverter to INVx2, and flat timing then read 207.1 ps of 280 ps, while setup
-in the top at SS fell from +5.3 to +3.5 ps. The layout in these tables does
-not have that step.
+``cfg_grant`` has the least room, 57.5 ps on ``u_carrier3``. The grants of
+``u_carrier2`` and ``u_carrier3`` come straight from ``u_bank_ctrl/grant[2]``
+and ``grant[3]`` in the east column, while carriers 0 and 1 take theirs from
+a stage register in the spine. In run ``ninth_pass`` the top side of
+``u_carrier2`` took 297.0 ps: an SDFHx1 drove 20.1 fF with a 262 ps slew
+(158.9 ps), and an INVx1 drove the wire to the partition (88.1 ps). From the
+clock tree on, the flow and the ECO link the partition's real view, in which
+the same path has 419.3 ps of slack, so nothing held the top to the budget
+(see `Partition views`_). The ECO's budget step (see `Routing and finish`_)
+now sizes those two cells up, to SDFHx2 and INVx2.
 
 The scan ports run straight to the top's south pins through a port buffer, so
 their budgets carry the top's own 360 ps for those ports and its wire. Flat
 timing of the partition of run ``seventh_pass`` with the top of run
 ``sixth_pass`` read 540.8 ps on ``scan_in`` of ``u_carrier3``, so the input
-budget is 570 ps. In run ``ninth_pass`` the top side of ``scan_in`` is
-552.8 ps (``u_carrier2``). ``scan_en`` and ``test_mode`` are constant in
+budget is 570 ps. In run ``eleventh_pass`` the top side of ``scan_in`` is
+554.7 ps (``u_carrier2``). ``scan_en`` and ``test_mode`` are constant in
 function mode and are timed in scan shift (below).
 
 A hold margin is the time by which that side clears the split that the
@@ -482,64 +481,80 @@ an output, a negative partition margin means that the partition does not hold
 the pin until 8 ps - m.
 
 Hold margins in ps against the minimum m, worst of the four instances, from
-flat timing of run ``ninth_pass``:
+flat timing of run ``eleventh_pass``:
 
 ==================  ========  ============  ========  ============  ========
 Ports               Top SS    Partition SS  Top FF    Partition FF  Minimum
                                                                     m
 ==================  ========  ============  ========  ============  ========
-``sym_*`` in        9.2       76.5          -4.2      21.2          0
+``sym_*`` in        19.7      76.5          4.1       21.2          0
 ``cfg_valid`` in    24.3      97.3          7.8       31.4          0
 ``cfg_codes`` in    27.9      98.5          11.3      32.1          0
 ``cfg_retx`` in     33.0      83.3          15.4      25.2          0
 ``cfg_scale`` in    25.7      82.5          4.8       25.0          0
-``cfg_clip`` in     25.2      82.7          4.3       24.2          0
+``cfg_clip`` in     22.3      82.7          2.8       24.2          0
 ``cfg_grant`` in    27.5      65.9          7.7       17.7          0
-``rst_n`` in        17.7      74.4          3.1       20.4          0
-``scan_in`` in      39.2      57.5          17.0      21.4          0
-``sym_ready`` out   53.2      86.3          50.6      14.4          -50
-``llr_*`` out       19.0      47.5          28.2      -3.8          -50
-``scan_out`` out    105.9     68.4          67.8      28.1          0
+``rst_n`` in        17.8      74.4          3.1       20.4          0
+``scan_in`` in      37.3      57.5          16.4      21.4          0
+``sym_ready`` out   43.2      96.3          40.6      24.4          -40
+``llr_*`` out       9.0       57.5          18.2      6.2           -40
+``scan_out`` out    107.8     68.4          68.4      28.1          0
 ==================  ========  ============  ========  ============  ========
 
-Two rows fail, both at FF: the top side of ``sym_*`` and the partition side of
-``llr_*``. The top side of ``sym_*`` fails because the top's own timing counts
-the partitions' registers earlier than flat timing clocks them, as
-:doc:`clocking` explains. The ECO's budget step measures the same pins of
-``u_carrier0`` at +9.8 ps, so in the trial of run ``ninth_pass`` it found no
-pin to delay.
+The least margins are the top's at FF on ``cfg_clip`` (2.8 ps), ``rst_n``
+(3.1 ps) and ``sym_*`` (4.1 ps), all on ``u_carrier0``, and the top's at SS
+on ``llr_*`` (9.0 ps, ``u_carrier3``). The top's side of the inputs of
+``u_carrier0`` and ``u_carrier1`` fell short at FF in run ``tenth_pass``
+(``sym_*`` at -4.2 ps), because the ECO counted the partitions' registers
+under an ideal clock edge at their pins, as :doc:`clocking` explains. It now
+counts them under the routed edge, and in run ``eleventh_pass`` it put a
+delay cell (HB1xp67) in front of 32 partition inputs of those two instances,
+1 um outside the partition's edge at the pin. ``rst_n`` is left to its own
+maximum delay by the ECO, and its 3.1 ps are the routed top's.
 
 The minimum of 0 on the inputs was set when both sides of every input cleared
 the split at 0 by 18 ps or more at FF (run ``sixth_pass``). On ``llr_*`` and
 ``sym_ready`` the top's capture registers need the pin held past the mean
-arrival. They may be clocked up to 30 ps after the partition's mean arrival
-(the skew window at port registers) and need up to 15 ps of hold time at SS,
-and the wire from the pin adds almost no delay. With every minimum at 0, flat
-timing of run ``sixth_pass`` read the top's margin on ``llr_*`` at -45.0 ps at
-SS, which also exceeds the partition's FF margin of 28.0 ps in that run, so no
-split at 0 or below could pass both levels as they were routed. The minimum of
--50 ps gives the top its 45 ps and 5 ps of room, and the partition must hold
-these outputs until 58 ps after its mean arrival. The partition's flow repairs
-hold on these outputs 20 ps beyond that minimum at FF
-(``constraints/llr_carrier/flow.sdc``), on outputs that keep more than 350 ps
-of setup room. This is because flat timing takes each register's clock midway
-between its early and late arrival, with no credit for the partition's own
-common clock path, and read the partition's side of ``llr_*`` 10.9 ps short
-of the minimum that its own sign-off met with 8.2 ps to spare (run
-``seventh_pass``). With that repair, flat timing of run ``ninth_pass`` still
-reads the partition's side 3.5 to 3.8 ps short, while the partition's own
-sign-off of the same run passes output hold at FF with +22.4 ps
-(``llr_data[26]``). The cause of this difference was not found in that run.
+arrival. With every minimum at 0, flat timing of run ``sixth_pass`` read the
+top's margin on ``llr_*`` at -45.0 ps at SS, so these outputs got a minimum of
+-50 ps. Flat timing of run ``tenth_pass`` then read the top's side of
+``llr_*`` 19.0 ps or more above that minimum at SS and 28.2 ps at FF, and the
+partition's side 3.5 to 3.8 ps below it at FF. The minimum of both outputs is
+now -40 ps, which moves 10 ps to the partition: it must hold these outputs
+until 48 ps after its mean arrival.
+
+The partition's own sign-off of run ``tenth_pass`` passed the same outputs at
+FF with +22.4 ps (``llr_data[26]``) against -50 ps. Scratch sessions on that
+run's routed partition at FF, which are not flow stages, found the 26 ps in
+two places:
+
+* Sign-off counts an output's hold from the arrival at its reference
+  register, the one that ``at_mean_arrival`` picks (``u_queue.head_data[0]``).
+  In a hold check that is the register's early arrival, 144.1 ps, which lies
+  10.7 ps before the mean of 154.8 ps over all registers midway between early
+  and late, where flat timing splits.
+* In flat timing the top's early-derated clock path and its slower edge come
+  in front of the partition's tree: the earliest ``llr_*`` output changes
+  61.2 ps after the partition's mean when the partition is timed alone, and
+  54.2 ps after it in flat timing.
+
+The partition's flow therefore repairs hold on these outputs 30 ps beyond the
+minimum, at -70 ps as before (``constraints/llr_carrier/flow.sdc``), on outputs
+that keep more than 350 ps of setup room. With the minimum at -40 ps and the
+flow's target unchanged, the partition's flow builds the same netlist and
+layout as before: a second build at commit 61a91ea wrote the same databases
+stage by stage (run ``eleventh_pass``).
 
 In scan shift at 10 ns every partition port gets 4 ns, as the top's own ports
 do, except where a port runs straight to the top's pins (``rst_n``,
 ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``). Those carry the top's
 4 ns and its wire, which took up to 744 ps (``scan_en``) in flat timing of run
 ``sixth_pass``, so they get 5 ns. ``llr_*`` and ``sym_ready`` keep their
-minimum of -50 ps in scan shift. In flat timing of run ``ninth_pass`` the wire
-of ``scan_en`` takes up to 695.8 ps (``u_carrier0``), and setup in scan shift
-has 4.1 ns or more to spare. Hold in scan shift gives the same margins on the
-function ports as above, so the same six items fail at FF.
+minimum of -40 ps in scan shift. In flat timing of run ``eleventh_pass`` the
+top side of ``scan_en`` takes up to 4,698.5 ps of its 5 ns (``u_carrier0``),
+and setup across the boundaries in scan shift has 4.1 ns or more to spare.
+Hold in scan shift gives the same margins on the function ports as above, and
+every item passes.
 
 The budgets are in ``constraints/llr_carrier/budgets.tcl`` as ``{min max}``
 pairs. Sign-off times the partition with them and checks them against the

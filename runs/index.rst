@@ -426,4 +426,15 @@ macros.
      - 0; SIGNOFF PASS
      - 4,520
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass` and :doc:`tenth_pass`.
+   * - eleventh_pass
+     - llr_top
+     - final, sign-off (make signoff at 98accf7, flat timing passing)
+     - 1
+     - +11.7
+     - 0
+     - +4.0
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,521
+
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass`, :doc:`tenth_pass` and :doc:`eleventh_pass`.

@@ -15,16 +15,16 @@ llr_carrier,timed_endpoints,16226
 llr_carrier,window_time,1047
 llr_carrier,wire_length_um,146193
 llr_top,bench_combine_latency,3
-llr_top,cell_area_um2,4519.49
+llr_top,cell_area_um2,4521.36
 llr_top,core_area_um2,74895.1
 llr_top,die_area_um2,76099.2
 llr_top,excepted_endpoints,6
 llr_top,exceptions,6
-llr_top,hold_slack_ns,0.004019
+llr_top,hold_slack_ns,0.004018
 llr_top,max_delays_ns,0.889
 llr_top,period_ns,0.889
-llr_top,power_mw,111.112
-llr_top,setup_slack_ns,0.013253
+llr_top,power_mw,111.116
+llr_top,setup_slack_ns,0.011708
 llr_top,synth_cells,22673
 llr_top,timed_endpoints,29265
-llr_top,wire_length_um,289199
+llr_top,wire_length_um,289215

@@ -8,51 +8,54 @@ refinement, and compute six max-log LLRs per symbol. The top `llr_top` parses
 the in-band configuration, packs the LLRs into a two-bank window buffer and
 combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 
-![top floorplan: partitions in blue, banks in violet, the monitor keep-out in red, fences hatched, the top's cells in grey](runs/ninth_pass/llr_top_layout.png)
+![top floorplan: partitions in blue, banks in violet, the monitor keep-out in red, fences hatched, the top's cells in grey](runs/eleventh_pass/llr_top_layout.png)
 
-The picture is `make top-image-layout` on the final top of run `ninth_pass`.
+The picture is `make top-image-layout` on the final top of run `eleventh_pass`.
 
 The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-`make signoff` at commit af6a401 (run `tenth_pass`, `runs/tenth_pass.rst`)
-gives **SIGNOFF PASS at both levels**: the partition `llr_carrier` with setup
-+11.1 ps at SS and hold +4.2 ps at FF, the top `llr_top` with setup +13.3 ps
-and hold +4.0 ps, in both modes. Every own check of that run passes except
-flat timing. Flat timing of both levels meets setup and hold on every path at
-SS and FF in both modes (worst setup +3.5 ps, worst hold +2.3 ps), but 6 of
-its partition budget items fail at FF, so the design is **not closed**
-against its budgets. The items, their figures and causes are in
-`signoff/pending`. The commits after af6a401 change only records and
-documents. The RTL is frozen (see the specification's section on the
-freeze).
+`make signoff` at commit 98accf7 (run `eleventh_pass`, `runs/eleventh_pass.rst`)
+gives **SIGNOFF PASS at both levels** and passes **every own check**, flat
+timing included: the partition `llr_carrier` with setup +11.1 ps at SS and
+hold +4.2 ps at FF, the top `llr_top` with setup +11.7 ps and hold +4.0 ps, in
+both modes. Flat timing of both levels meets setup and hold on every path at
+SS and FF in both modes (worst setup +3.5 ps, worst hold +2.3 ps), and every
+partition budget item passes. `signoff/pending` is empty. The commits after
+98accf7 change only records and documents. The RTL is frozen (see the
+specification's section on the freeze).
 
-The run before it (`ninth_pass`, `make signoff` at b5606ec) gave the same
-verdicts with one more failing budget item, `cfg_grant` of `u_carrier2` at
-297.0 of 280 ps, which the ECO's new port budget step took to 207.1 ps.
+Release 1.0 is not cut yet: `signoff run --release` has not been run on
+either level, and no `make signoff` has run at a commit that states the
+release.
+
+The run before it (`tenth_pass`, `make signoff` at af6a401) gave the same
+sign-off verdicts with 6 flat budget items failing at FF; the partition
+budgets of `sym_ready` and `llr_*` (minimum -40 ps, was -50 ps) and the ECO's
+count of the partitions' clock edge closed them (`runs/eleventh_pass.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | run `tenth_pass` |
-| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | run `tenth_pass` |
-| Clock, top, setup at SS | 889 ps | +13.3 ps routed, sign-off; flat across both levels +3.5 ps (in the top) | run `tenth_pass` |
-| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | run `tenth_pass` |
-| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, run `tenth_pass` |
-| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,618 standard cells in the final layout | sign-off and `make check-vt`, run `tenth_pass` |
-| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `tenth_pass` |
-| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, run `tenth_pass` |
+| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | run `eleventh_pass` |
+| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | run `eleventh_pass` |
+| Clock, top, setup at SS | 889 ps | +11.7 ps routed, sign-off; flat across both levels +3.5 ps (in the top) | run `eleventh_pass` |
+| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | run `eleventh_pass` |
+| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, run `eleventh_pass` |
+| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,650 placed cells in the final layout | sign-off, run `eleventh_pass` |
+| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `eleventh_pass` |
+| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, run `eleventh_pass` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
-| SLVT share | at most 35% per level | partition 7.54%, top 18.92% of cells, routed | `make check-vt`, run `tenth_pass` |
-| Plain top channels | at most 12 um | widest 10.80 um, routed top | `make check-channels`, run `tenth_pass` |
-| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `tenth_pass` |
-| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, run `tenth_pass` |
-| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.11 mW at TT, partitions at their own figure | sign-off, run `tenth_pass` |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, run `tenth_pass` |
-| Flat timing | budgets met across the hierarchy, both modes | every path met; 6 budget items fail at FF in both modes: `sym_*` of `u_carrier0` and `u_carrier1` (top side -4.2 and -1.6 ps), `llr_*` of all four (partition side -3.8 to -3.5 ps) | `make flat-timing`, run `tenth_pass` |
+| SLVT share | at most 35% per level | partition 7.54%, top 18.90% of cells, routed | `make check-vt`, run `eleventh_pass` |
+| Plain top channels | at most 12 um | widest 10.80 um on the check's 0.27 um grid (the 10.368 um column channel), routed top | `make check-channels`, run `eleventh_pass` |
+| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `eleventh_pass` |
+| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, run `eleventh_pass` |
+| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.12 mW at TT, partitions at their own figure | sign-off, run `eleventh_pass` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, run `eleventh_pass` |
+| Flat timing | budgets met across the hierarchy, both modes | every path met; every budget item passes at SS and FF in both modes (least margin 2.8 ps, top side of `cfg_clip` of `u_carrier0` at FF) | `make flat-timing`, run `eleventh_pass` |
 
-The open items, each with its reason, are in `signoff/pending`.
+`signoff/pending` lists the open items with their reasons; it is empty at this commit.
 
 ## Tools
 
@@ -80,7 +83,7 @@ project's target checks.
 | `make carrier-final` | the partition through clock tree, routing and GDS |
 | `make top-place` | the top through detailed placement, after the partition's abstract |
 | `make top-grt` | the top through clock tree and global routing, from the routed partition's views |
-| `make top-route` | the top through detailed routing (five passes, 12 threads) |
+| `make top-route` | the top through detailed routing (six passes, 12 threads) |
 | `make top-eco` | timing, slew, hold and partition input budget repair of the routed top with local rerouting, which also takes on the route's own violations; writes a result only at 0 violations |
 | `make top-final` | the top through GDS from the ECO's result; `TOP_FINAL_FROM=route` takes the route's own database, violations included |
 | `make signoff` | both levels to GDS, `signoff` on each beside the project's own checks; `SIGNOFF_RUN_ARGS=--record` writes `runs/signoff.csv` |
