@@ -218,3 +218,9 @@ What was not run
 Release 1.0 was not cut in this run: ``signoff run --release`` was not run on
 either level at a release commit, and no ``make signoff`` ran at a commit
 that states the release.
+
+A probe of ``signoff run signoff/llr_carrier.toml --release`` on this
+partition, in an output folder of its own and without ``--record``, gave
+SIGNOFF PASS (29 passed). It is no release run, and the top was not probed.
+``.ci/run`` on a clean clone of commit 9987055 with an empty HOME passed 12
+of 12 in 19 min 59 s, beside that probe.
