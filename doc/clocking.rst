@@ -62,13 +62,13 @@ routed partition with its extracted parasitics, one corner a session, by
 arrival at the registers on the partition's function ports, and the arrival
 over all of the partition's registers and memories. The top's tree is lined up
 with the second, because flat timing counts the port budgets from the mean
-arrival over both levels. For the partition of run ``ninth_pass``, which run
-``eighth_pass`` built, that mean is 253.5 ps at SS and 131.2 ps at FF over all
-3,927 registers. No run record keeps the mean at the port registers of that
-partition. The view's own ``max_clock_tree_path`` is the latest of all the
-partition's registers (281.8 ps at SS in the views of run ``ninth_pass``, an
-estimate because of the typical-only memory models) and would clock the top's
-registers late.
+arrival over both levels. For the partition of run ``eleventh_pass``, which
+run ``eighth_pass`` built, that mean is 253.5 ps at SS and 131.2 ps at FF over
+all 3,927 registers, and 264.0 ps and 140.9 ps over its 57 port registers. The
+view's own ``max_clock_tree_path`` is the latest of all the partition's
+registers (281.8 ps at SS in the views of run ``eleventh_pass``, an estimate
+because of the typical-only memory models) and would clock the top's registers
+late.
 
 ``cts_after.tcl`` compares the mean arrival at the top's registers with the
 arrival at the partition pins plus the partitions' mean register arrival, at
@@ -76,12 +76,12 @@ SS and at FF. It adds buffers at the head of the branch or between the port
 buffer and the register tree until the mean of the two corners' gaps is
 within 9 ps. The partition's tree scales less between SS and FF than the
 top's, so one corner is left a little early and the other a little late. The
-tree of run ``ninth_pass``, built in run ``eighth_pass``, was left at +6.2 ps
-at SS and -6.6 ps at FF.
+tree of run ``eleventh_pass`` was left at +6.2 ps at SS and -6.6 ps at FF.
 
-Flat timing of run ``ninth_pass`` clocks the partitions' registers later than
-this. On average the top's registers run at 397.3 ps at SS and 241.3 ps at FF,
-and the partitions' at 403.9 to 414.2 ps at SS and 248.0 to 258.3 ps at FF.
+Flat timing of run ``eleventh_pass`` clocks the partitions' registers later
+than this. On average the top's registers run at 397.3 ps at SS and 241.3 ps
+at FF, and the partitions' at 403.9 to 414.3 ps at SS and 248.0 to 258.3 ps at
+FF.
 One cause is the clock edge at the partition pin, which ``port_arrival.tcl``
 first measured under an ideal edge. In flat timing of run ``tenth_pass`` the
 top brings the clock to the first buffers inside ``u_carrier0`` and
@@ -90,14 +90,14 @@ inside ``u_carrier2`` and ``u_carrier3`` with 39 to 45 ps (49 to 55 ps).
 ``port_arrival.tcl`` therefore also writes the partition's means under edges of
 0 to 120 ps in steps of 20 ps, early or late and midway between the two. Under
 a 60 ps edge the mean over all registers moves from 131.2 to 140.5 ps (early)
-at FF and from 253.5 to 270.0 ps (late) at SS, on the partition of run
-``ninth_pass``. At FF the midway lies 7.7% after the early arrival there
+at FF and from 253.5 to 270.0 ps (late) at SS, in the arrival files of run
+``eleventh_pass``. At FF the midway lies 7.7% after the early arrival there
 (141.3 ps for 131.2 ps), more than the 5.3% that the derates alone give.
 
 The tree still lines the top up with the partitions under an ideal edge,
 because at the tree stage the placement estimate gives the partition pins 88
-to 97 ps of transition, where the routed top of run ``ninth_pass`` gave 49 to
-69 ps at SS. The ECO (:doc:`floorplan`, section Routing and finish) counts
+to 96 ps of transition, where the routed top of run ``eleventh_pass`` gives 49
+to 69 ps at SS. The ECO (:doc:`floorplan`, section Routing and finish) counts
 each partition's registers midway under the transition of its routed pin.
 The budget step of ``eco.tcl``, run on its own in a scratch session on the
 layout of run ``tenth_pass``, puts ``u_carrier0``'s registers at 257.6 ps at
@@ -106,7 +106,9 @@ FF, midway, where flat timing reads 257.5 ps, and reads the top's side of
 it. Counted from an ideal edge with the derates alone, the ECO of that run had
 put the registers at 244.6 ps and read the same pin 9.8 ps above its minimum.
 At SS it puts them at 417.2 ps, 4.4 ps later than flat timing's 412.8 ps, so
-it reads the top's setup share of the partition inputs that much smaller.
+it reads the top's setup share of the partition inputs that much smaller. In
+run ``eleventh_pass`` the ECO puts ``u_carrier0``'s registers at 257.6 ps at FF
+and 417.2 ps at SS, where flat timing reads 258.3 ps and 414.2 ps.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free so that shift paths
 get hold repair. The top's chains keep the registers of each clock net
@@ -175,14 +177,14 @@ other registers positive with it. Hold into the delayed registers is on their
 scan inputs, which the flow's hold repair fixes in scan shift.
 
 The register ``u_read.solver_half`` selects the window half of every solver
-input, so it launches the solver's longest paths (137 endpoints, from 12 ps
-short to 49 ps to spare at SS with the five gates delayed) from a leaf that
-the tree put 299.6 ps after the clock pin. Every path into it has 608 ps to
-spare, and every hold from it 27.5 ps or more at FF, so ``cts_after.tcl``
-moves its clock pin from its leaf net to the net that feeds its leaf buffer
-(``CARRIER_CLOCK_EARLY``), about 36 ps earlier. Run ``eighth_pass`` records
-the partitions built with the product gate's buffers alone, with all five
-gates, and with the early register as well.
+input, so it launches the solver's longest paths (in run ``eighth_pass``, 137
+endpoints, from 12 ps short to 49 ps to spare at SS with the five gates
+delayed) from a leaf that the tree put 299.6 ps after the clock pin. Every
+path into it has 608 ps to spare, and every hold from it 27.5 ps or more at
+FF, so ``cts_after.tcl`` moves its clock pin from its leaf net to the net that
+feeds its leaf buffer (``CARRIER_CLOCK_EARLY``), about 36 ps earlier. Run
+``eighth_pass`` records the partitions built with the product gate's buffers
+alone, with all five gates, and with the early register as well.
 
 Clock gates
 -----------

@@ -16,7 +16,7 @@ twice. When the partition outline changes, the top floorplan follows on its
 next run, and the log of ``make top-floorplan`` prints the new die. The
 outlines and coordinates here belong to a partition outline of 123.12 x
 84.78 um and are those of the floorplan of run ``first_pass``, which every
-later run has kept. The sign-off of run ``ninth_pass`` reads the same
+later run has kept. The sign-off of run ``eleventh_pass`` reads the same
 partition outline and die, and ``make check-targets-top`` of that run reads a
 keep-out of 48.06 um, 3.04% of the die.
 
@@ -69,10 +69,11 @@ changing. It settles on a side of 48.06 um, which is 3.04% of a die of
 The banks stand flush with the core's east, north and south edges, which
 leaves 62.8 um between them. The east column, between the middle partitions
 and the banks, takes what is left of the width: 33.48 um. The bank control,
-the read prefetch and queue and the combiner take 2,572.5 um2 of cells
-there in the routed top of run ``ninth_pass``, 30.8% of the east fence
-(``make top-fence-report``). If the partition grows, the die grows
-with it at the same aspect ratio, and so does the east column.
+the read prefetch and queue and the combiner take 2,572.6 um2 of cells there
+in the final top of run ``eleventh_pass``, 30.8% of the east fence (``make
+top-fence-report`` with ``TOP_CHECK_DB`` set to ``6_final.odb``). If the
+partition grows, the die grows with it at the same aspect ratio, and so does
+the east column.
 
 Note that the global placer would not spread the east fence's cells evenly
 by itself. It places a fence's cells over the bounding box of the fence's
@@ -159,15 +160,14 @@ found by their hierarchical names, which synthesis keeps with
      - the bank control, the read prefetch and queue, the combiner, the grant
        path of carriers 2 and 3
 
-The packer holds 1,429.8 um2 of cells in the routed top of run ``ninth_pass``
-(``make top-fence-report``), which would fill 62% of the 38.8 um between the
-keep-out and the middle column over the spine's 59.13 um, so its fence
-continues east
-in the spine band. A strip of 8.64 um along the banks' pin edge stays with the
-east column, so that the read side reaches every read pin and the gap between
-the banks. The reset synchronizer ``u_reset_sync`` belongs to no fence: it
-sits next to the ``rst_n`` pin in the column channel, so that the
-asynchronous wire stays short.
+The packer holds 1,429.8 um2 of cells in the final top of run
+``eleventh_pass`` (``make top-fence-report``), which would fill 62% of the
+38.8 um between the keep-out and the middle column over the spine's 59.13 um,
+so its fence continues east in the spine band. A strip of 8.64 um along the
+banks' pin edge stays with the east column, so that the read side reaches
+every read pin and the gap between the banks. The reset synchronizer
+``u_reset_sync`` belongs to no fence: it sits next to the ``rst_n`` pin in the
+column channel, so that the asynchronous wire stays short.
 
 Cells that no name places (ties, top-level glue, port buffers) join the fence
 of most of their neighbours. Buffers that repair adds join the fence they
@@ -215,7 +215,7 @@ Each pin is 96 nm long, as wide as the layer's wires, and centred on a track.
 The east pins reach the combiner over the banks on M5 to M7, because the banks
 block only M1 to M4. Since run ``second_pass`` they spread over most of the
 east edge, so that the combiner's registers spread along the banks' west
-edges. In the pin table of run ``ninth_pass`` (:doc:`pins`) their centres
+edges. In the pin table of run ``eleventh_pass`` (:doc:`pins`) their centres
 run from 13.456 to 219.856 um. Packed at 0.192 um around mid-height, every
 east wire ran through the gap between the banks, and global routing
 overflowed there (run ``first_pass``).
@@ -455,12 +455,12 @@ Ports               Top side    Partition side   Budget B    Partition
 ``scan_out`` out    487.7       197.1            540         322
 ==================  ==========  ===============  ==========  =============
 
-``cfg_grant`` has the least room, 57.5 ps on ``u_carrier3``. The grants of
-``u_carrier2`` and ``u_carrier3`` come straight from ``u_bank_ctrl/grant[2]``
-and ``grant[3]`` in the east column, while carriers 0 and 1 take theirs from
-a stage register in the spine. In run ``ninth_pass`` the top side of
-``u_carrier2`` took 297.0 ps: an SDFHx1 drove 20.1 fF with a 262 ps slew
-(158.9 ps), and an INVx1 drove the wire to the partition (88.1 ps). From the
+Of the function ports, ``cfg_grant`` has the least room, 57.5 ps on
+``u_carrier3``. The grants of ``u_carrier2`` and ``u_carrier3`` come straight
+from ``u_bank_ctrl/grant[2]`` and ``grant[3]`` in the east column, while
+carriers 0 and 1 take theirs from a stage register in the spine. In run
+``ninth_pass`` the top side of ``u_carrier2`` took 297.0 ps: an SDFHx1
+drove 20.1 fF with a 262 ps slew (158.9 ps), and an INVx1 drove the wire to the partition (88.1 ps). From the
 clock tree on, the flow and the ECO link the partition's real view, in which
 the same path has 419.3 ps of slack, so nothing held the top to the budget
 (see `Partition views`_). The ECO's budget step (see `Routing and finish`_)
@@ -583,10 +583,10 @@ Target                     What it checks
                            positions.
 =========================  =========================================================
 
-Both checks passed on the routed top of run ``ninth_pass``: the widest plain
-area was 10.80 um, and none of the 4 x 118 partition pin shapes was off track.
-``make check-channels`` measures on a grid of 0.27 um and rounds a square up
-to it, so it reads the 10.368 um column channel as 10.80 um.
+Both checks passed on the routed top of run ``eleventh_pass``: the widest
+plain area was 10.80 um, and none of the 4 x 118 partition pin shapes was off
+track. ``make check-channels`` measures on a grid of 0.27 um and rounds a
+square up to it, so it reads the 10.368 um column channel as 10.80 um.
 
 ``make check-channels-case`` and ``make check-pin-tracks-case`` run each check on
 its bad case in ``tests/cases`` and pass only when the check fails there. The

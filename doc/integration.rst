@@ -24,7 +24,7 @@ Monitor keep-out    (171.936, 92.61)    (219.996, 140.67)     48.06 x 48.06
 ==================  ==================  ====================  ==================
 
 The die is 76,099 um2 with an aspect ratio of 1.40, as the sign-off of run
-``ninth_pass`` reads it on the final layout. :doc:`floorplan` derives these
+``eleventh_pass`` reads it on the final layout. :doc:`floorplan` derives these
 sizes from the partition outline.
 
 The signal pins are centred on the block's own tracks, which start at its
@@ -39,7 +39,7 @@ Monitor keep-out
 
 The process and thermal monitor of the power-management team needs a square
 of 3% of the die, halo included. The square is 48.06 um wide, which is 3.04%
-of the die (``make check-targets-top``, run ``ninth_pass``). Its centre is at
+of the die (``make check-targets-top``, run ``eleventh_pass``). Its centre is at
 (195.966, 116.64) um, which is 0.6 of the width from the west edge and half
 the height, rounded to the site and row grids.
 The square is the whole keep-out, so the monitor's own halo must fit inside
@@ -62,19 +62,19 @@ M9             VSS pins at x = 177.08 and 198.68 um and VDD pins at
 =============  ==============================================================
 
 The strap positions are lower or left edges. The M8 straps were read from
-the routed database of run ``sixth_pass``, and the M9 pins agree with the pin
-table of run ``ninth_pass`` (:doc:`pins`). The rows one row (0.27 um) beyond
+the final database of run ``eleventh_pass``, and the M9 pins agree with its
+pin table (:doc:`pins`). The rows one row (0.27 um) beyond
 the north and south edges of the square are cut as well, so no top cell abuts
 those edges. ``make top-final`` checks the GDS for any shape of a cell or of
-M1 to M5 over the square, and the check passed in run ``ninth_pass``.
+M1 to M5 over the square, and the check passed in run ``eleventh_pass``.
 
 Power
 -----
 
 The supply pins of the block are its M9 straps, 15 for VDD and 15 for VSS,
-each 1.6 um wide (pin table of run ``ninth_pass``). They run over the whole
-core height (y = 1.071 to 231.939 um in the routed database of run
-``sixth_pass``) and repeat at 21.6 um, with their left edges as follows:
+each 1.6 um wide (pin table of run ``eleventh_pass``). They run over the whole
+core height (y = 1.071 to 231.939 um in the final database of run
+``eleventh_pass``) and repeat at 21.6 um, with their left edges as follows:
 
 * VSS at x = 4.28 + 21.6 n um, n = 0 to 14
 * VDD at x = 7.48 + 21.6 n um, n = 0 to 14
@@ -93,21 +93,21 @@ out as 1% inside a partition and 2% in the top. The drops below are
 estimates, because they rest on assumed memory power and on typical-only
 memory models (see below):
 
-=============  ======  ================================================  ==============
+=============  ======  ================================================  =================
 Level          Limit   Estimate                                          Run
-=============  ======  ================================================  ==============
-Partition      1%      0.323% on VDD (2.3 mV), 0.296% on VSS (2.1 mV)    ``ninth_pass``
-Top            2%      1.584% on VDD (11.1 mV), 1.522% on VSS (10.7 mV)  ``ninth_pass``
-Together       3%      1.907% (``make check-ir-share``)                  ``ninth_pass``
-=============  ======  ================================================  ==============
+=============  ======  ================================================  =================
+Partition      1%      0.323% on VDD (2.3 mV), 0.296% on VSS (2.1 mV)    ``eleventh_pass``
+Top            2%      1.584% on VDD (11.1 mV), 1.522% on VSS (10.7 mV)  ``eleventh_pass``
+Together       3%      1.907% (``make check-ir-share``)                  ``eleventh_pass``
+=============  ======  ================================================  =================
 
 ``make check-ir-share`` adds the worst rail of each level. The top's worst
 points on both rails lie over ``u_carrier0``, at (63.72, 188.547) um on VDD
-and (63.72, 188.163) um on VSS (run ``ninth_pass``).
+and (63.72, 188.163) um on VSS (run ``eleventh_pass``).
 
 The drop follows from the power that sign-off computes at the typical corner
 from the activity of the top bench's workload run. It reads an estimated
-111.11 mW for the whole block (run ``ninth_pass``), in which each partition
+111.12 mW for the whole block (run ``eleventh_pass``), in which each partition
 counts with the estimated 19.16 mW of its own sign-off in the same run. For
 the memories,
 sign-off adds 2.5 mW to each of the eight 256x64 halves and 7 mW to each of
@@ -129,7 +129,7 @@ generated clock and no clock output.
 
 The port budgets below count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin, so you must balance your tree to those
-registers. In the final layout of run ``ninth_pass`` their mean arrival is
+registers. In the final layout of run ``eleventh_pass`` their mean arrival is
 397.3 ps at SS, 297.5 ps at TT and 241.3 ps at FF after the pin, as sign-off
 reads it. The port delays of the hand-off SDC count from the clock pin of
 the register nearest that mean (``-reference_pin``).
@@ -201,25 +201,25 @@ analysis. In scan shift (``shift``) every input is driven by
 BUFx2_ASAP7_75t_R, every output has 4 fF of load, and every port has 4,000 ps
 of maximum and 0 ps of minimum input or output delay.
 
-Sign-off of run ``ninth_pass`` gives these margins:
+Sign-off of run ``eleventh_pass`` gives these margins:
 
-=============================================================  ===============
-Figure                                                         Run ninth_pass
-=============================================================  ===============
-Setup at SS, worst path (``harq_out_tready`` to                +13.2 ps
+=============================================================  ==================
+Figure                                                         Run eleventh_pass
+=============================================================  ==================
+Setup at SS, worst path (``harq_out_tready`` to                +11.7 ps
 ``u_combiner/u_out/out_data[21]``)
-Setup at TT and FF                                             +90.9, +123.8 ps
-Output setup at SS                                             +87.2 ps
+Setup at TT and FF                                             +90.9, +125.0 ps
+Output setup at SS                                             +88.7 ps
 Hold at FF, both modes (a path inside the top)                 +4.0 ps
-Recovery from ``rst_n`` at SS                                  +343.9 ps
-Removal from ``rst_n`` in shift at SS, TT and FF               +45.7, +25.0,
-                                                               +10.1 ps
+Recovery from ``rst_n`` at SS                                  +342.3 ps
+Removal from ``rst_n`` in shift at SS, TT and FF               +44.2, +25.0,
+                                                               +11.3 ps
 Worst slew at SS, against 320 ps                               296.1 ps
-=============================================================  ===============
+=============================================================  ==================
 
 Note that the worst setup path starts at the input ``harq_out_tready``, so an
-overrun of its 470 ps by more than 13.2 ps fails setup at SS. Flat timing of
-the same run reads these paths at +5.3 ps, because it counts the port delays
+overrun of its 470 ps by more than 11.7 ps fails setup at SS. Flat timing of
+the same run reads these paths at +3.5 ps, because it counts the port delays
 from the mean arrival over the registers of both levels (405.5 ps at SS)
 instead of the top's own (397.3 ps).
 
@@ -234,9 +234,9 @@ top's pins through port buffers.
 ===================  ==============================  ==================================
 Chains               Flops                           Run
 ===================  ==============================  ==================================
-0 to 3               6,765 in all, at most 1,692     ``sixth_pass`` (``make
-                     in one chain                    check-targets-top``)
-4 to 19              981 or 982 in each chain        ``ninth_pass`` (``make
+0 to 3               6,765 in all, 1,691 or 1,692    ``eleventh_pass`` (``make
+                     in each chain                   check-targets-top``)
+4 to 19              981 or 982 in each chain        ``eleventh_pass`` (``make
                                                      check-targets-carrier``)
 ===================  ==============================  ==================================
 
@@ -254,7 +254,7 @@ order of its chains and the inversion count of every flop to
 (``build/llr_top/reports/asap7/llr_top/base`` and
 ``build/llr_carrier/reports/asap7/llr_carrier/base``). ``make check-scan``
 shifted a pattern through all 20 chains of the routed netlists, with each of
-the 327 clock gates passing every edge in shift (run ``ninth_pass``).
+the 327 clock gates passing every edge in shift (run ``eleventh_pass``).
 
 Views
 -----
@@ -273,25 +273,29 @@ Command                What it writes
 The LEF abstract carries the keep-out square as an obstruction on M1 to M5.
 The memories have only a typical timing view, which the flow uses at every
 corner with a 10% cell derate, so the Liberty views at SS and FF are
-estimates. In run ``ninth_pass`` no port path of either level runs through a
-memory's own arcs.
+estimates. In the final databases of run ``eleventh_pass`` no path from an
+input port of either level ends at a memory pin, and no path from a memory
+reaches an output port.
 
 The GDS contains the routed partitions' own layout in their four instances.
 The PDK has no layout of its fakeram macros, so the cells of the eight halves
 and the two banks are empty in the GDS, and you must put in the memories'
-layout at chip assembly. Sign-off's DRC of run ``ninth_pass`` ran on 159 of
-the die's 792 windows and does not judge 83,251 markers in 19 rules that stock
-blocks also break. The PDK has no antenna rules, so no antenna check was made.
+layout at chip assembly. Sign-off's DRC of run ``eleventh_pass`` ran on 159
+of the die's 792 windows and does not judge 83,271 markers in 19 rules that
+stock blocks also break. The PDK has no antenna rules, so no antenna check was
+made.
 
 Open items
 ----------
 
-The layout in these notes is that of run ``ninth_pass``, in which ``make
-signoff`` ran on both levels at commit b5606ec and gave SIGNOFF PASS at each
-level. The block is still not signed off, because flat timing across the
-hierarchy fails seven partition budget items, which ``signoff/pending`` lists
-with their causes. Every path of both levels meets setup and hold in flat
-timing at SS and FF in both modes, with a worst setup of +5.3 ps in the top
-and a worst hold of +2.3 ps inside ``u_carrier0`` and ``u_carrier1``. The
-failing items are at partition pins inside the block, not at its own pins,
-and :doc:`floorplan` gives their figures.
+The layout in these notes is that of run ``eleventh_pass``, in which ``make
+signoff`` ran on both levels at commit 98accf7. It gave SIGNOFF PASS at each
+level, and every one of the project's own checks passed, flat timing across
+the hierarchy included. Every path of both levels meets setup and hold in flat
+timing at SS and FF in both modes, with a worst setup of +3.5 ps in the top
+and a worst hold of +2.3 ps inside ``u_carrier0`` and ``u_carrier1``, and
+every partition budget item passes (:doc:`floorplan` gives their figures).
+``signoff/pending`` is empty.
+
+Release 1.0 is not cut yet. ``signoff run --release`` has not been run on
+either level at a commit that states the release.

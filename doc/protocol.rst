@@ -176,7 +176,9 @@ Results
 -------
 
 The figures come from ``make model`` on one thread in run ``ninth_pass``
-(``runs/ninth_pass.rst``), beside a detailed route on 12 threads.
+(``runs/ninth_pass.rst``), beside a detailed route on 12 threads. Run
+``eleventh_pass`` did not run the models again. The models and
+``mk/model.mk`` have not changed since they were written.
 
 =====================  ==========  ============  ========  =================================
 Run                    States      Rules fired   Time (s)  Result

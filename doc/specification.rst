@@ -239,7 +239,7 @@ register outputs (``llr_port_slice``), because the top placement of run
 ``trial`` left no margin on the 470 ps output budget.
 
 The frozen partition netlist has 32,471 cells in sign-off's count of the
-synthesized netlist (LANES = 1, both macros included, run ``ninth_pass``). Its
-outline follows from it at 54% starting utilization (53.95% by ``make
-carrier-utilization`` in run ``ninth_pass``) and stays at 123.12 x 84.78 um.
+synthesized netlist (LANES = 1, both macros included, run ``eleventh_pass``).
+Its outline follows from it at 54% starting utilization (53.95% by ``make
+carrier-utilization`` in run ``eleventh_pass``) and stays at 123.12 x 84.78 um.
 The top's die follows from the outline, as :doc:`floorplan` derives it.

@@ -180,10 +180,10 @@ to 24 cycles, traffic with and without the protocol, stray grants, and
 ``test_mode`` and ``scan_en`` toggling) found no difference at any port in
 any cycle, while the mutated registers differed in up to 1,099,081 cycles.
 These proofs and simulations are not targets of this repository. In the
-sign-off of run ``ninth_pass`` the top's draw had 29 of 30 mutants caught
+sign-off of run ``eleventh_pass`` the top's draw had 29 of 30 mutants caught
 (96.7%; control 19 of 20), with ``llr_write_side.sv:240`` and
 ``llr_read_seq.sv:354`` as its survivors, and the partition's draw 29 of 30
-caught and one proved equivalent (96.7%).
+caught and one proved equivalent (96.7%; control 18 of 20).
 
 Other checks
 ------------
