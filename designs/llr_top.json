@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=protocol"
     ],
     "seconds": 20
   },

@@ -218,8 +218,53 @@ sets in a copy of the model.
 
 Each fault reads a sentence of the interface in a way that its text allows.
 The next section gives the rule that excludes it. Every counterexample is
-written out as a test case in ``tests/cases/protocol_*.txt`` for the top
-bench.
+written out, step by step and with its expected outcome, in
+``tests/cases/protocol_*.txt``. The top bench carries out the bench case at
+the end of each file, and every window is checked against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Case
+     - Run
+     - What the run does
+   * - ``protocol_swap_grant_in_flight.txt``, ``protocol_swap_grant_same_cycle.txt``
+     - ``test=protocol``
+     - carriers 0 and 1 at K = 1 after a reset, carrier 1's window 0 to 80
+       cycles behind carrier 0's (every value), carrier 0's window first on
+       ``harq_out``
+   * - ``protocol_swap_last_word_staged.txt``
+     - ``test=protocol``
+     - four carriers at K = 1, carriers 1 to 3 released 0 to 8 cycles after
+       carrier 0, in the 81 offset sets in which every pair of carriers meets
+       at every pair of offsets; windows leave in carrier order
+   * - ``protocol_harq_backpressure.txt``
+     - ``test=protocol``
+     - ``harq_out_tready`` low for 1,000 cycles after a K = 4 retransmission
+       header while ``harq_in_tvalid`` stays high; ``harq_in_tready`` must fall
+       within 5 stored beats
+   * - ``protocol_unrequested_stored_beat.txt``
+     - ``test=protocol``, ``test=tags``
+     - one stored beat tagged for window 1 ahead of window 0's beats, which
+       must be the only beat discarded; ``test=tags`` sends such beats at random
+   * - ``protocol_stale_request.txt``
+     - ``test=protocol``
+     - five windows back to back at K = 1 on every carrier, so that a
+       partition always has a closed window waiting when a stale grant could
+       reach it; every window must leave ``harq_out`` once
+
+The sweep of carrier 1 runs to 80 cycles rather than 40, because a pass at
+K = 1 takes about 66 cycles from its grant to ``llr_last``. Only the longer
+delays move carrier 1's grant past carrier 0's last word and the swap. The
+bound of 5 stored beats is the combine latency bound of
+:doc:`specification`, with each stored beat that the top holds taking one
+stage of that path.
+
+``cfg_grant`` lies inside ``llr_top``, and sign-off does not let a bench reach
+inside the design, so the bench counts no grants. A second grant is seen
+through its effect at the top ports: a pass written over another window's
+words, or a window that leaves ``harq_out`` twice or not at all.
 
 Decisions
 ---------
@@ -249,8 +294,8 @@ ran. The models check the design with them, and the RTL must follow them.
   :doc:`interface` now states this under "Stored beats".
 * A stored beat that no header asked for is discarded, as the interface
   states, and is lost to the controller. The model counts it as an error to
-  show that the check works, and ``protocol_unrequested_stored_beat.txt``
-  tests the discard.
+  show that the check works, and the top bench's runs ``test=protocol`` and
+  ``test=tags`` test the discard.
 * The drain of a bank ends when its last word has been read from the SRAM. The
   slot is free from then on, while that word may still wait in the read queue.
 * The packer writes each word into the bank that is the write bank in the

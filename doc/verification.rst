@@ -71,10 +71,24 @@ errors                     the write-side error set on every carrier         DR-
 test_mode                  one-cycle resets in mid-traffic with              reset bypass
                            ``test_mode`` high
 random, two seeds          all of the above mixed                            all
+protocol                   the cases in ``tests/cases/protocol_*.txt``       model cases
+                           (see :doc:`protocol`)
 =========================  ================================================  ==============
 
 The workload run prints ``FIGURE combine_latency``, the largest latency from
 a stored beat taken on ``harq_in`` to its combined beat on ``harq_out``.
+``test=protocol`` takes about 2.1 s of CPU time.
+
+The checks of ``test=protocol`` were tried on planted faults, in copies of
+the RTL and bench that were built and run outside the repository's targets.
+The run ended in ``BENCH FAIL`` on a grant allowed in the cycle of a swap,
+on ``harq_in_tready`` that never falls, on the bench's bound of 5 stored
+beats set to 4, on banks drained in decreasing carrier order and on stored
+beats matched on the carrier number alone. It passed on a swap that ignores a
+grant until its first beat arrives and on a slot taken only at the first beat
+(a second ``cfg_grant``), because a second grant does damage only while a
+grant waits for the bank, which no round of ``test=protocol`` makes. The
+``stall``, ``dr02``, ``workload`` and ``random`` runs fail on both.
 
 Mutants
 -------

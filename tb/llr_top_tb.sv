@@ -150,6 +150,8 @@ module llr_top_tb;
   int symbols_sent;
   longint latency_max;
   int latency_samples;
+  int later_tags;
+  int header_order [$];
 
   function automatic void fail(string text);
     errors++;
@@ -170,6 +172,7 @@ module llr_top_tb;
       idle_left[c] = -1;
       first_offer[c] = -1;
     end
+    header_order.delete();
     answers.delete();
     stored_sent -= taken.size();
     taken.delete();
@@ -243,6 +246,18 @@ module llr_top_tb;
 
   // Answer a retransmission header with its stored beats
   function automatic void answer(int carrier, int window, int tti, int codes);
+    // Lead with a beat tagged for the carrier's next window, which the top must discard
+    if (later_tags > 0) begin
+      stored_t early;
+      later_tags--;
+      early.data = random.bits256();
+      early.user = stored_user(carrier, (window + 1) % 16, tti, 0);
+      early.last = 0;
+      early.wrong = 1;
+      early.taken = -1;
+      answers.push_back(early);
+    end
+
     for (int beat = 0; beat < 4 * codes; beat++) begin
       stored_t entry;
       if (wrong_percent > 0 && random.chance(wrong_percent)) begin
@@ -326,6 +341,7 @@ module llr_top_tb;
       packet_beat = 0;
       packet_active = 1;
       headers++;
+      header_order.push_back(carrier);
       wanted = output_user(carrier, 1, packet_window.retx, packet_window.error, packet_window.window, packet_window.tti);
       if (harq_out_tuser != wanted || harq_out_tdata != header_data(packet_window.codes) || harq_out_tlast)
         fail($sformatf("carrier %0d header: tuser %h tdata %h tlast %0d, model tuser %h K %0d", carrier, harq_out_tuser,
@@ -888,6 +904,170 @@ module llr_top_tb;
     end
   endtask
 
+  // One window at K = 1 on a carrier, as a TTI cut after 32 symbols
+  function automatic void add_single_window(int carrier, bit retx);
+    llr_tti_plan plan = plan_for(1, random.range(600, 3000), 20.0);
+    add_config(carrier, 1, retx);
+    plan.length = 32;
+    stream[carrier].add_tti(plan);
+  endfunction
+
+  // Reset, then release one window on each of the first carriers, offset[c] cycles after carrier 0
+  task automatic protocol_round(int carriers, int offset [CARRIERS]);
+    int latest = 0;
+    start_reset();
+    end_reset(16);
+    for (int c = 0; c < carriers; c++) begin
+      hold_carrier[c] = 1;
+      add_single_window(c, c[0]);
+      if (offset[c] > latest)
+        latest = offset[c];
+    end
+
+    // Wait for the readies, so that the offsets hold from the first beat
+    wait_cycles(12);
+    for (int step = 0; step <= latest; step++) begin
+      for (int c = 0; c < carriers; c++)
+        if (offset[c] == step)
+          hold_carrier[c] = 0;
+      @(posedge clk);
+    end
+    wait_idle();
+  endtask
+
+  // A round's windows must leave in carrier order. Carrier 1 of the sweep is never granted ahead of
+  // carrier 0, and the four windows of a staged round close well inside carrier 0's 32-beat pass, so
+  // they all share the first bank.
+  function automatic void check_order(int carriers, string label);
+    if (header_order.size() != carriers) begin
+      fail($sformatf("%s: %0d windows on harq_out, %0d sent", label, header_order.size(), carriers));
+      return;
+    end
+    foreach (header_order[n])
+      if (header_order[n] != n)
+        fail($sformatf("%s: carrier %0d left harq_out in place %0d, not in carrier order", label, header_order[n], n));
+  endfunction
+
+  // Stall harq_out through a retransmission window with stored beats always offered
+  task automatic protocol_backpressure();
+    // Take the combine latency bound as the most stored beats that the top holds, one per stage of that path
+    localparam int STORED_AHEAD = 5;
+    llr_tti_plan plan;
+    int seen;
+    int sent_before;
+    int used_before;
+    int held;
+    bit fell = 0;
+    bit over = 0;
+    start_reset();
+    end_reset(16);
+    used_before = stored_used;
+    add_config(0, 4, 1);
+    plan = plan_for(4, 1500, 20.0);
+    plan.length = 32;
+    stream[0].add_tti(plan);
+
+    // Hold harq_out_tready low from the cycle after the header is taken
+    seen = headers;
+    while (headers == seen)
+      @(posedge clk);
+    stall_until = cycle + 1001;
+    sent_before = stored_sent;
+    $display("cycle %0d: retransmission header taken, harq_out_tready low for 1000 cycles", cycle);
+
+    // Sample after each bench cycle
+    while (cycle < stall_until) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      held = stored_sent - sent_before;
+      if (held < 16 && !harq_in_tvalid)
+        fail("backpressure: the controller stopped offering stored beats during the stall");
+      if (harq_in_tvalid && !harq_in_tready)
+        fell = 1;
+      if (held > STORED_AHEAD && !over) begin
+        fail($sformatf("harq_in_tready still high after %0d stored beats with harq_out_tready low, bound %0d", held,
+                       STORED_AHEAD));
+        over = 1;
+      end
+    end
+    if (!fell)
+      fail("harq_in_tready never fell with harq_out_tready low for 1000 cycles");
+    $display("cycle %0d: harq_out_tready high again, %0d stored beats taken during the stall (bound %0d)", cycle, held,
+             STORED_AHEAD);
+
+    wait_idle();
+    if (stored_used - used_before != 16)
+      fail($sformatf("backpressure: %0d stored beats combined, 16 sent", stored_used - used_before));
+  endtask
+
+  // Offer a beat tagged for window 1 ahead of the beats of window 0
+  task automatic protocol_later_tag();
+    llr_tti_plan plan;
+    int discarded_before;
+    int used_before;
+    int retx_before;
+    start_reset();
+    end_reset(16);
+    discarded_before = stored_discarded;
+    used_before = stored_used;
+    retx_before = retx_windows;
+    later_tags = 1;
+    add_config(0, 1, 1);
+    plan = plan_for(1, 1500, 20.0);
+    plan.length = 64;
+    stream[0].add_tti(plan);
+    wait_idle();
+    $display("cycle %0d: later tag, %0d stored beats discarded, %0d combined", cycle, stored_discarded - discarded_before,
+             stored_used - used_before);
+    if (later_tags != 0 || stored_discarded - discarded_before != 1 || stored_used - used_before != 8 ||
+        retx_windows - retx_before != 2)
+      fail("later tag: the early beat was not discarded alone, or windows 0 and 1 did not both combine");
+  endtask
+
+  task automatic test_protocol();
+    int offset [CARRIERS];
+    $display("protocol: the bench cases of tests/cases/protocol_*.txt at the ports");
+    out_ready_percent = 100;
+    stored_pace = 100;
+
+    // Carrier 1 d cycles behind carrier 0. A pass at K = 1 runs about 66 cycles from its grant to llr_last,
+    // so d runs to 80 rather than 40 to move carrier 1's grant past carrier 0's last word and the swap.
+    $display("protocol: swap_grant_in_flight and swap_grant_same_cycle, K = 1, carrier 1 delayed 0 to 80 cycles");
+    for (int delay = 0; delay <= 80; delay++) begin
+      offset = '{0, delay, 0, 0};
+      protocol_round(2, offset);
+      check_order(2, $sformatf("delay %0d", delay));
+      $display("cycle %0d: delay %0d, order %p", cycle, delay, header_order);
+    end
+
+    // Offsets of carriers 1 to 3 over 0 to 8 cycles: the 81 rounds in which carrier 3's offset is the sum of the
+    // others modulo 9, so that every pair of carriers meets at every pair of offsets
+    $display("protocol: swap_last_word_staged, K = 1 on four carriers, 81 of the 729 offset sets, every pair of offsets per carrier pair");
+    for (int first = 0; first < 9; first++) begin
+      for (int second = 0; second < 9; second++) begin
+        offset = '{0, first, second, (first + second) % 9};
+        protocol_round(4, offset);
+        check_order(4, $sformatf("offsets %0d %0d %0d", offset[1], offset[2], offset[3]));
+      end
+      $display("cycle %0d: carrier 1 offset %0d done, last order %p", cycle, first, header_order);
+    end
+
+    // Keep a closed window behind every pass, so that a stale request meets a partition that would take a second grant
+    $display("protocol: stale_request, five windows back to back at K = 1 on every carrier");
+    start_reset();
+    end_reset(16);
+    for (int c = 0; c < CARRIERS; c++)
+      add_ttis(c, 1, 1, 160, c[0], 20.0);
+    wait_idle();
+    $display("cycle %0d: stale_request done, %0d windows checked", cycle, headers);
+
+    $display("protocol: harq_backpressure, K = 4 retransmission with harq_out_tready low for 1000 cycles");
+    protocol_backpressure();
+
+    $display("protocol: unrequested_stored_beat, a beat tagged for window 1 ahead of window 0");
+    protocol_later_tag();
+  endtask
+
   // Run
 
   initial begin
@@ -930,6 +1110,7 @@ module llr_top_tb;
     symbols_sent = 0;
     latency_max = 0;
     latency_samples = 0;
+    later_tags = 0;
     clear_state();
     $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
 
@@ -961,6 +1142,7 @@ module llr_top_tb;
       "errors": test_errors();
       "random": test_random();
       "test_mode": test_test_mode();
+      "protocol": test_protocol();
       default: fail({"unknown test ", test_name});
     endcase
 
