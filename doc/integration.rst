@@ -297,5 +297,5 @@ and a worst hold of +2.3 ps inside ``u_carrier0`` and ``u_carrier1``, and
 every partition budget item passes (:doc:`floorplan` gives their figures).
 ``signoff/pending`` is empty.
 
-Release 1.0 is not cut yet. ``signoff run --release`` has not been run on
-either level at a commit that states the release.
+These notes belong to release 1.0, whose sign-off run ``release_1_0``
+(``make signoff`` with the release bars) judges the same layout.

@@ -16,24 +16,23 @@ The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-`make signoff` at commit 98accf7 (run `eleventh_pass`, `runs/eleventh_pass.rst`)
-gives **SIGNOFF PASS at both levels** and passes **every own check**, flat
-timing included: the partition `llr_carrier` with setup +11.1 ps at SS and
-hold +4.2 ps at FF, the top `llr_top` with setup +11.7 ps and hold +4.0 ps, in
+**This commit is release 1.0.** Its sign-off run is `make signoff` with
+`SIGNOFF_RUN_ARGS=--release` at this commit, recorded as run `release_1_0`
+in `runs/release_1_0.rst` by the commit that follows it.
+
+The layout is that of run `eleventh_pass` (`make signoff` at commit 98accf7,
+`runs/eleventh_pass.rst`): every stage of both levels keeps its database at
+this commit, because no stage input has changed since. That run gives
+**SIGNOFF PASS at both levels** and passes **every own check**, flat timing
+included: the partition `llr_carrier` with setup +11.1 ps at SS and hold
++4.2 ps at FF, the top `llr_top` with setup +11.7 ps and hold +4.0 ps, in
 both modes. Flat timing of both levels meets setup and hold on every path at
 SS and FF in both modes (worst setup +3.5 ps, worst hold +2.3 ps), and every
-partition budget item passes. `signoff/pending` is empty. The commits after
-98accf7 change only records and documents. The RTL is frozen (see the
-specification's section on the freeze).
-
-Release 1.0 is not cut yet: `signoff run --release` has not been run on
-either level, and no `make signoff` has run at a commit that states the
-release.
-
-The run before it (`tenth_pass`, `make signoff` at af6a401) gave the same
-sign-off verdicts with 6 flat budget items failing at FF; the partition
-budgets of `sym_ready` and `llr_*` (minimum -40 ps, was -50 ps) and the ECO's
-count of the partitions' clock edge closed them (`runs/eleventh_pass.rst`).
+partition budget item passes. `signoff/pending` is empty. The RTL is frozen
+(see the specification's section on the freeze). Since run `eleventh_pass`
+the top bench has one more run, `test=protocol`, which carries out the bench
+case of every protocol model counterexample. The documents give the figures
+of run `eleventh_pass`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
