@@ -85,11 +85,12 @@ The run ended in ``BENCH FAIL`` on grants without ``llr_request``, on
 ``harq_in_tready`` that never falls, on the bench's bound of 5 stored beats
 set to 4, on banks drained in decreasing carrier order and on stored beats
 matched on the carrier number alone. It passed on a swap that ignores a grant
-until its first beat arrives, on a slot taken only at the first beat (a second
-``cfg_grant``) and on a grant allowed in the cycle of a swap, because the bench
-cannot see ``cfg_grant`` and these faults do damage only while a grant waits
-for the bank. The ``stall``, ``dr02``, ``workload`` and ``random`` runs fail on
-the first two, and no run fails on the third.
+until its first beat arrives, on a slot taken only at the first beat (a
+second ``cfg_grant``) and on a grant allowed in the cycle of a swap, because
+the bench cannot see ``cfg_grant`` and these faults do damage only while a
+grant waits for the bank. The ``stall``, ``dr02``, ``workload`` and
+``random`` runs fail on the first two, and no run fails on the third, which
+stays a known gap of the top bench.
 
 Mutants
 -------
