@@ -437,4 +437,25 @@ macros.
      - 0; SIGNOFF PASS
      - 4,521
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass`, :doc:`tenth_pass` and :doc:`eleventh_pass`.
+   * - release_1_0
+     - llr_carrier
+     - final, release sign-off (make signoff with --release at 364b3c2)
+     - 1
+     - +11.1
+     - 0
+     - +4.2
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,886
+   * - release_1_0
+     - llr_top
+     - final, release sign-off (make signoff with --release at 364b3c2)
+     - 1
+     - +11.7
+     - 0
+     - +4.0
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,521
+
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass`, :doc:`tenth_pass`, :doc:`eleventh_pass` and :doc:`release_1_0`.

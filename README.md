@@ -16,43 +16,48 @@ The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-**This commit is release 1.0.** Its sign-off run is `make signoff` with
-`SIGNOFF_RUN_ARGS=--release` at this commit, recorded as run `release_1_0`
-in `runs/release_1_0.rst` by the commit that follows it.
+**Release 1.0 is commit 364b3c2 (tag `release-1.0`).** `make signoff
+SIGNOFF_RUN_ARGS=--release` at that commit (run `release_1_0`,
+`runs/release_1_0.rst`) gives **SIGNOFF PASS at both levels under the release
+bars** and passes **every own check**, flat timing included: the partition
+`llr_carrier` with setup +11.1 ps at SS and hold +4.2 ps at FF, the top
+`llr_top` with setup +11.7 ps and hold +4.0 ps, in both modes. Flat timing of
+both levels meets setup and hold on every path at SS and FF in both modes
+(worst setup +3.5 ps, worst hold +2.3 ps), and every partition budget item
+passes. `signoff/pending` is empty. The RTL is frozen (see the
+specification's section on the freeze). The commits after 364b3c2 change only
+records and documents.
 
-The layout is that of run `eleventh_pass` (`make signoff` at commit 98accf7,
-`runs/eleventh_pass.rst`): every stage of both levels keeps its database at
-this commit, because no stage input has changed since. That run gives
-**SIGNOFF PASS at both levels** and passes **every own check**, flat timing
-included: the partition `llr_carrier` with setup +11.1 ps at SS and hold
-+4.2 ps at FF, the top `llr_top` with setup +11.7 ps and hold +4.0 ps, in
-both modes. Flat timing of both levels meets setup and hold on every path at
-SS and FF in both modes (worst setup +3.5 ps, worst hold +2.3 ps), and every
-partition budget item passes. `signoff/pending` is empty. The RTL is frozen
-(see the specification's section on the freeze). Since run `eleventh_pass`
-the top bench has one more run, `test=protocol`, which carries out the bench
-case of every protocol model counterexample. The documents give the figures
-of run `eleventh_pass`.
+The layout is the one that run `eleventh_pass` (`make signoff` at commit
+98accf7) built and signed off: no stage input has changed since, and the
+release run's figures and flat timing reports are the same. The documents
+cite run `eleventh_pass` for them.
+
+Open: the top bench cannot see the grant to each partition, because sign-off
+lets no bench reach inside the design, so a grant allowed in the cycle of a
+bank swap, planted in a copy of the RTL, passes every bench run
+(`doc/verification.rst`). The memories have typical timing only, so power, IR
+drop and the Liberty views at SS and FF are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | run `eleventh_pass` |
-| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | run `eleventh_pass` |
-| Clock, top, setup at SS | 889 ps | +11.7 ps routed, sign-off; flat across both levels +3.5 ps (in the top) | run `eleventh_pass` |
-| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | run `eleventh_pass` |
-| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, run `eleventh_pass` |
-| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,650 placed cells in the final layout | sign-off, run `eleventh_pass` |
-| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, run `eleventh_pass` |
-| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, run `eleventh_pass` |
+| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | runs `eleventh_pass`, `release_1_0` |
+| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | runs `eleventh_pass`, `release_1_0` |
+| Clock, top, setup at SS | 889 ps | +11.7 ps routed, sign-off; flat across both levels +3.5 ps (in the top) | runs `eleventh_pass`, `release_1_0` |
+| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | runs `eleventh_pass`, `release_1_0` |
+| Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, runs `eleventh_pass`, `release_1_0` |
+| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,650 placed cells in the final layout | sign-off, runs `eleventh_pass`, `release_1_0` |
+| Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, runs `eleventh_pass`, `release_1_0` |
+| Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, runs `eleventh_pass`, `release_1_0` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
-| SLVT share | at most 35% per level | partition 7.54%, top 18.90% of cells, routed | `make check-vt`, run `eleventh_pass` |
-| Plain top channels | at most 12 um | widest 10.80 um on the check's 0.27 um grid (the 10.368 um column channel), routed top | `make check-channels`, run `eleventh_pass` |
-| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, run `eleventh_pass` |
-| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, run `eleventh_pass` |
-| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.12 mW at TT, partitions at their own figure | sign-off, run `eleventh_pass` |
-| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, run `eleventh_pass` |
-| Flat timing | budgets met across the hierarchy, both modes | every path met; every budget item passes at SS and FF in both modes (least margin 2.8 ps, top side of `cfg_clip` of `u_carrier0` at FF) | `make flat-timing`, run `eleventh_pass` |
+| SLVT share | at most 35% per level | partition 7.54%, top 18.90% of cells, routed | `make check-vt`, runs `eleventh_pass`, `release_1_0` |
+| Plain top channels | at most 12 um | widest 10.80 um on the check's 0.27 um grid (the 10.368 um column channel), routed top | `make check-channels`, runs `eleventh_pass`, `release_1_0` |
+| Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, runs `eleventh_pass`, `release_1_0` |
+| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, runs `eleventh_pass`, `release_1_0` |
+| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.12 mW at TT, partitions at their own figure | sign-off, runs `eleventh_pass`, `release_1_0` |
+| Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, runs `eleventh_pass`, `release_1_0` |
+| Flat timing | budgets met across the hierarchy, both modes | every path met; every budget item passes at SS and FF in both modes (least margin 2.8 ps, top side of `cfg_clip` of `u_carrier0` at FF) | `make flat-timing`, runs `eleventh_pass`, `release_1_0` |
 
 `signoff/pending` lists the open items with their reasons; it is empty at this commit.
 
