@@ -31,7 +31,7 @@ Port                   Width  Dir   Meaning
 ``harq_in_tvalid``     1      in    stored soft-bit beat offered
 ``harq_in_tready``     1      out   beat taken; a register output
 ``harq_in_tdata``      256    in    48 stored soft bits in bits 239:0
-``harq_in_tlast``      1      in    last stored beat of a window; not used
+``harq_in_tlast``      1      in    last stored beat of a window
 ``harq_in_tuser``      11     in    see `Stored beats`_
 ``harq_out_tvalid``    1      out   beat offered; a register output
 ``harq_out_tready``    1      in    beat taken
@@ -134,6 +134,13 @@ reserved tag                        beat discarded
 stored beat for another window      beat taken and discarded, see `Stored beats`_
 stored beat with its error bit      stored bits taken as 0; its combined beat
                                     carries the error flag
+stored stream ends early, with      the window's later data beats are combined
+``tlast`` before the window's last  with 0 and carry the error flag, see
+data beat                           `Stored streams that break the rules`_
+stored stream stops without         the same, after the wait given in
+``tlast``                           `Stored streams that break the rules`_
+stored stream longer than 4K        the first 4K beats are combined in order; the
+beats, or a beat repeated           rest are taken and discarded
 ==================================  ================================================
 
 A lost symbol cannot be seen at the input, since the interface carries no
@@ -179,11 +186,15 @@ Stored beats
 
 For a retransmission window, the HARQ controller answers the window's header
 beat with exactly 4K stored beats, in the order of the data beats, each tagged
-with the window's carrier, window and TTI numbers. It may send them at any
-pace. It must accept every beat on ``harq_out``, header or data, without
-waiting for anything on ``harq_in``, because the top takes only a few stored
-beats ahead of their combined beats. It sends no stored beat that no header asked for,
-and it needs no knowledge of which windows share a buffer bank.
+with the window's carrier, window and TTI numbers. The last of them has
+``harq_in_tlast`` set and the others have it clear. The controller may send
+them at any pace, except that once ``harq_out_tvalid`` is low, so that every
+beat offered on ``harq_out`` has been taken, the next stored beat that it owes
+must be offered within 4,000 cycles. It must accept every beat on
+``harq_out``, header or data, without waiting for anything on ``harq_in``,
+because the top takes only a few stored beats ahead of their combined beats.
+It sends no stored beat that no header asked for, and it needs no knowledge of
+which windows share a buffer bank.
 
 ===========  =======  ==========================================================
 Field        Bits     Meaning
@@ -205,6 +216,39 @@ differs from that window is taken and discarded, and it does not count toward
 the window's 4K stored beats. A stored beat that
 arrives while a new-data window drains waits until the next retransmission
 window, where it is compared in the same way.
+
+Stored streams that break the rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stored beats that match a window form its stored stream, and
+``harq_in_tlast`` ends it. A stream that has lost or gained beats on the way
+is handled as follows, so that the top never waits for a beat that will not
+come:
+
+* A stored beat with ``tlast`` that is combined with any data beat but the
+  window's last ends the stream early. Each later data beat of the window is
+  combined with 0 and carries the error flag, as if its stored beat had its
+  error bit set. A matching stored beat that arrives during those data beats
+  is taken and discarded.
+* A stream that stops without ``tlast`` is ended in the same way. A data beat
+  that waits for its stored beat ends the stream after 4,096 consecutive
+  cycles in which ``harq_out_tvalid`` is low and no stored beat of the window
+  has arrived. That data beat and each later one of the window are combined
+  with 0 and carry the error flag.
+* In a stream longer than 4K beats, the first 4K beats are combined in order
+  with the window's data beats. The rest carry the window's tags but are
+  left over once the window has left, so they are taken and discarded as
+  stored beats for another window, at the latest while the next
+  retransmission window is combined.
+* A stored beat carries no word number, so a beat lost in mid-stream or a
+  beat sent twice cannot be told from its neighbours. After a lost beat, the
+  later beats are combined one data beat early and the stream ends early at
+  its ``tlast`` beat. After a repeated beat, the later beats are combined one
+  data beat late and the ``tlast`` beat is left over.
+
+The next retransmission window is combined from its own first stored beat in
+every case. Streams that keep the rules above give the same ``harq_out``
+beats, in the same cycles, as release 1.0, which ignored ``tlast``.
 
 Order and arbitration
 ---------------------

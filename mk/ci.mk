@@ -21,6 +21,7 @@ CI_LANES = ci-lane-checks ci-lane-function-top ci-lane-carrier ci-lane-top
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
+	@$(call ci_step,eco-sources,$(MAKE) --no-print-directory eco-sources)
 	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_LANES) || true
 	@for lane in $(CI_LANES); do echo "=== ci: log of $$lane"; cat $(CI_OUT)/$$lane.log; done
 	@$(call ci_step,fourstate,FOURSTATE_REQUIRE_NETLIST=1 $(MAKE) --no-print-directory check-fourstate)
