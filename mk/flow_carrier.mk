@@ -102,6 +102,19 @@ carrier-image:
 	IMAGE_DEF=$(CARRIER_WORK)/llr_carrier_placed.def IMAGE_FILE=$(CARRIER_WORK)/llr_carrier_placed.png \
 	klayout -zz -r $(CARRIER_ROOT)/flow/llr_carrier/image.py
 
+# Picture of the final partition
+# Memories, demap lane cells, other cells and pins, drawn from the final
+# database; CARRIER_IMAGE_LAYOUT_DB names another one.
+CARRIER_IMAGE_LAYOUT_DB ?= $(CARRIER_RESULTS)/6_final.odb
+CARRIER_IMAGE_LAYOUT_PNG ?= $(CARRIER_WORK)/llr_carrier_layout.png
+.PHONY: carrier-image-layout
+carrier-image-layout:
+	@mkdir -p $(CARRIER_WORK)
+	IMAGE_DB=$(CARRIER_IMAGE_LAYOUT_DB) IMAGE_BOXES=$(CARRIER_WORK)/llr_carrier_layout.boxes \
+	openroad -no_init -no_splash -exit -threads 2 $(CARRIER_ROOT)/flow/llr_carrier/image_boxes.tcl
+	klayout -zz -rd boxes=$(CARRIER_WORK)/llr_carrier_layout.boxes -rd gds=$(CARRIER_WORK)/llr_carrier_layout_boxes.gds \
+		-rd png=$(abspath $(CARRIER_IMAGE_LAYOUT_PNG)) -rd scheme=carrier -r $(CARRIER_ROOT)/flow/llr_top/image.py
+
 # Run an analysis script in the flow's environment (CARRIER_SCRIPT=path)
 .PHONY: carrier-run
 carrier-run:

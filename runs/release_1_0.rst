@@ -101,6 +101,14 @@ Also run at this commit
   ``func`` and ``shift`` for each level.
 * ``make top-image-layout`` wrote the same picture as in run
   ``eleventh_pass`` (``runs/release_1_0/llr_top_layout.png``).
+* ``make carrier-image-layout`` drew the partition's final database of this
+  run, which is that of run ``eleventh_pass``, in
+  ``runs/release_1_0/llr_carrier_layout.png``. It was run after the release
+  commit and changes no stage input. The two window memories (256x64) are
+  violet, the cells of the demap lane green, the other cells grey and the
+  pins red. The lane's cells are its registers, which keep their names
+  through synthesis, and the unnamed cells whose nearest register fed is one
+  of them.
 * ``.ci/run`` on a clean clone of commit 364b3c2 with an empty HOME passed 12
   of 12 in 27 min 22 s, beside this run and four bench builds. The last CI
   on a quiet machine took 17 min 27 s.

@@ -5,7 +5,7 @@ import pya
 # Choose the kinds of boxes and their colours
 # The whole top is the default; scheme=packer draws the packer fence's
 # close-up, with the staging slots coloured by beat and the clock cells dark
-# over them.
+# over them, and scheme=carrier the final partition.
 scheme = globals().get("scheme", "top")
 if scheme == "top":
     kinds = ["fence", "partition", "bank", "keepout", "cell", "pin", "die"]
@@ -27,6 +27,16 @@ elif scheme == "packer":
     for beat, colour in enumerate(beat_colours):
         style["beat%d" % beat] = (colour, 0)
     size = (700, 580)
+elif scheme == "carrier":
+    kinds = ["cell", "lane", "memory", "pin", "die"]
+    style = {
+        "cell": (0xc0c0c0, 0),
+        "lane": (0x2a8a4a, 0),
+        "memory": (0xc9a0dc, 0),
+        "pin": (0xd02020, 0),
+        "die": (0x000000, 1),
+    }
+    size = (870, 620)
 else:
     raise RuntimeError("image: unknown scheme " + scheme)
 
