@@ -183,23 +183,59 @@ The read address mutant would show with two lanes, where a pass issues a read
 in every cycle. Only a partition bench at ``LANES = 2`` could catch it, and
 the benches may not override parameters.
 
-For the two top survivors, each mutated module was also compared with the
-design at the module's ports, from a state of zeros with any inputs, reset
-included, in runs outside the repository's targets of which no record is kept
-in ``runs/``. Both were proved equal: ``llr_read_seq.sv:354`` by ``abc pdr`` in
-147 s, and ``llr_write_side.sv:240`` by ``smtbmc`` with z3 and k-induction in
-17 s, with the clock gates written as enabled registers and two lemmas (every
-other register equal, and the counts apart only while K is 0 and no window is
-open). A side-by-side simulation of the partition and each mutant over the
-12 bench runs, 20 reset runs and 1,200,000 random cycles (3,479 resets of 1
-to 24 cycles, traffic with and without the protocol, stray grants, and
-``test_mode`` and ``scan_en`` toggling) found no difference at any port in
-any cycle, while the mutated registers differed in up to 1,099,081 cycles.
-These proofs and simulations are not targets of this repository. In the
-sign-off of run ``eleventh_pass`` the top's draw had 29 of 30 mutants caught
-(96.7%; control 19 of 20), with ``llr_write_side.sv:240`` and
+In the sign-off of run ``eleventh_pass`` the top's draw had 29 of 30 mutants
+caught (96.7%; control 19 of 20), with ``llr_write_side.sv:240`` and
 ``llr_read_seq.sv:354`` as its survivors, and the partition's draw 29 of 30
 caught and one proved equivalent (96.7%; control 18 of 20).
+
+Survivor proofs
+---------------
+
+``make survivor-proofs`` proves each survivor of the top's draw equal to the
+design at the ports of its module. It builds the mutated module from a patch
+in ``tests/cases/survivors/``, puts it beside the unchanged module in a miter
+and runs SymbiYosys. Both copies start from zeros, as in sign-off's own
+mutant proofs, and every input is free in every cycle, ``rst_n`` included, so
+a reset can arrive in any reachable state. A port is compared in every cycle,
+except the memory address, which is compared only in the cycles in which it
+reaches a macro (a write for ``write_address``, a read for ``read_address``).
+
+=========================  =========================  ===============================
+Mutant                     Proof                      Control, which must fail
+=========================  =========================  ===============================
+``llr_write_side.sv:240``  ``smtbmc`` with z3,        K keeps its value through reset
+                           k-induction, lemmas        (``write_side_control.patch``)
+``llr_read_seq.sv:354``    ``abc pdr``, witnesses by  both copies built with
+                           ``aigsmt`` with z3         ``LANES = 2``, which read in
+                                                      every cycle
+=========================  =========================  ===============================
+
+The write side keeps its clock gates and the kit cell's latch model
+(``tb/models/ICGx1_ASAP7_75t_R.sv``), so each step of its proof is half a
+clock cycle. Its lemmas state that every other register and every gate's
+latch is equal in both copies, and that the count of code 10 differs only
+while K is 0 and no window is open. Each control must end in a
+counterexample. A proof that is undecided or cut off by its 900 s limit, a
+control that passes, and a missing tool all fail the target.
+
+The target writes one result file for each run in ``build/survivor_proofs/``
+and the kept output in ``runs/survivor_proofs.txt``: the verdict, the engine
+with its depth or induction length, and the seconds of every run. It takes
+about three minutes, so CI does not run it. You run it by hand on the build
+machine after a change to ``llr_write_side.sv``, ``llr_read_seq.sv``,
+``llr_clk_gate.sv`` or the files in ``tests/cases/survivors/``, and before a
+release, and commit the record that it writes.
+``make survivor-proofs-selftest`` shows that a missing tool and a proof cut
+off by its limit fail.
+
+These proofs replace the earlier ones of the same two mutants, which were
+made outside the repository's targets and left no record. A side-by-side
+simulation of the partition and each mutant, also made outside the targets,
+found no difference at any port over the 12 bench runs, 20 reset runs and
+1,200,000 random cycles (3,479 resets of 1 to 24 cycles, traffic with and
+without the protocol, stray grants, and ``test_mode`` and ``scan_en``
+toggling), while the mutated registers differed in up to 1,099,081 cycles.
+It is not repeated by any target.
 
 Other checks
 ------------
@@ -218,6 +254,10 @@ Target                        What it does
 ``make carrier-utilization``  starting utilization by the one definition (DR-09)
 ``make check-channels``       plain channels of the top at most 12 um (DR-04)
 ``make check-pin-tracks``     partition pins on the top's tracks (DR-10)
+``make survivor-proofs``      the top's two mutant survivors proved equal to
+                              the design at their module's ports, each beside
+                              a control that must fail (replaces the earlier
+                              proofs, of which no record was kept)
 ``make checks-selftest``      each own check on its seeded bad input, which it
                               must fail
 ============================  =================================================

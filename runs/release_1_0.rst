@@ -120,6 +120,8 @@ What was not run or stays open
   inside the design. A grant allowed in the cycle of a swap, planted in a
   copy of the RTL, passes every bench run (``doc/verification.rst``).
 * The proofs of the two top survivors were made outside the repository's
-  targets, and no record of them is kept here.
+  targets, and no record of them is kept here. After the release they were
+  made again by ``make survivor-proofs``, which keeps its output in
+  ``runs/survivor_proofs.txt`` (see ``doc/verification.rst``).
 * The memories have typical timing only, so the Liberty views at SS and FF,
   the power and the IR drop are estimates.
