@@ -101,6 +101,14 @@ Also run at this commit
   ``func`` and ``shift`` for each level.
 * ``make top-image-layout`` wrote the same picture as in run
   ``eleventh_pass`` (``runs/release_1_0/llr_top_layout.png``).
+* ``make carrier-image-layout`` drew the partition's final database of this
+  run, which is that of run ``eleventh_pass``, in
+  ``runs/release_1_0/llr_carrier_layout.png``. It was run after the release
+  commit and changes no stage input. The two window memories (256x64) are
+  violet, the cells of the demap lane green, the other cells grey and the
+  pins red. The lane's cells are its registers, which keep their names
+  through synthesis, and the unnamed cells whose nearest register fed is one
+  of them.
 * ``.ci/run`` on a clean clone of commit 364b3c2 with an empty HOME passed 12
   of 12 in 27 min 22 s, beside this run and four bench builds. The last CI
   on a quiet machine took 17 min 27 s.
@@ -112,6 +120,8 @@ What was not run or stays open
   inside the design. A grant allowed in the cycle of a swap, planted in a
   copy of the RTL, passes every bench run (``doc/verification.rst``).
 * The proofs of the two top survivors were made outside the repository's
-  targets, and no record of them is kept here.
+  targets, and no record of them is kept here. After the release they were
+  made again by ``make survivor-proofs``, which keeps its output in
+  ``runs/survivor_proofs.txt`` (see ``doc/verification.rst``).
 * The memories have typical timing only, so the Liberty views at SS and FF,
   the power and the IR drop are estimates.
