@@ -7,9 +7,12 @@ with ``cfg_grant`` when the carrier's words in the write bank are free, the
 packer writes the pass into those words, the banks swap, and the combiner
 drains the read bank carrier by carrier. The HARQ controller answers each
 retransmission header with stored beats, which the combiner adds to the data
-beats of that window. Two Murphi models check this chain as
-:doc:`interface` describes it: a message model of the whole east side and a
-cycle model of the bank control pipeline.
+beats of that window. From release 1.1 ``harq_in_tlast`` ends a stored
+stream, and a wait ends a stream that stops, so a stream that has lost or
+gained beats no longer holds up the top. Three Murphi models check this chain
+as :doc:`interface` describes it: a message model of the whole east side, a
+message model of the stored streams, and a cycle model of the bank control
+pipeline.
 
 Running the models
 ------------------
@@ -100,6 +103,89 @@ retransmission flag when its header is formed, because nothing earlier
 depends on either. Windows arrive without end, so the checked states include
 the steady state.
 
+Stored-stream model
+-------------------
+
+``model/protocol/llr_harq.m`` checks the combiner of release 1.1 against a
+HARQ controller whose streams can break. The partitions and banks are left to
+the message model. Instead, the read side starts windows of either carrier
+and kind, one to three words long, in order per carrier, and reads them into
+the read queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Agent
+     - State
+     - Actions
+   * - Read side
+     - the window being read, next sequence number per carrier
+     - header and data words into the read queue
+   * - Combiner
+     - ``missing``, read queue, ``harq_out``, stored-beat buffer
+     - passes, combines or discards; ends a stream at an early ``tlast`` or
+       when the wait runs out
+   * - HARQ controller
+     - stored beats owed, in order; the window on ``harq_out``
+     - stored beats on ``harq_in``; loses or repeats up to two of them per
+       window
+
+The combiner follows ``llr_combiner`` of release 1.1. A stored beat with
+``tlast`` that is combined with any data word but the window's last sets
+``missing``. While ``missing`` is set, a retransmission word leaves without a
+stored beat, and every stored beat that is held or arrives reads as in error
+(the ``mark`` input of the buffer). ``missing`` clears as the window's last
+data word leaves. A matching stored beat that is taken while ``missing`` is
+set is combined as in error, so its data beat keeps its own LLRs and carries
+the error flag. At the ports that is the beat "taken and discarded" of
+:doc:`interface`.
+
+The 4,096-cycle wait is a rule with no count in it. It can fire while the
+head word is a retransmission word that waits for its stored beat,
+``missing`` is clear, ``harq_out`` is empty, no stored beat of the window is
+held and the controller owes no stored beat. The last condition stands for
+the controller's limit of 4,000 cycles for each beat that it owes, which
+ends before the wait can. While ``harq_out`` is full the controller may hold
+its beats back, and the wait does not count.
+
+The controller loses or repeats the next beat that it owes, at most twice per
+window. A stream that stops is a stream that has lost its last beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Model
+     - Design
+   * - Carriers
+     - 2
+     - 4
+   * - Window length
+     - 1 to 3 words
+     - 4K words
+   * - Window tag
+     - sequence number modulo 2
+     - carrier, window and TTI numbers
+   * - Read queue, ``harq_out``
+     - 2 entries each
+     - prefetch FIFO; sum register and port slice
+   * - Stored-beat buffer
+     - 2 entries
+     - 2 entries (``llr_skid``)
+   * - Faults of a stream
+     - up to 2 lost or repeated beats per window
+     - any
+
+Each stored beat also carries two reference fields that the design never
+reads: its place in the stream as sent, and a flag that is set when its
+window's last data word leaves, after which the beat is left over. The model's
+tags repeat every other window of a carrier, where the design's repeat only
+after 16 TTIs. A retransmission window is therefore never started with the
+tags of a stored beat that is still held or owed. Run 7 of the seeded faults
+drops this rule (see `Findings`_).
+
 Cycle model
 -----------
 
@@ -166,25 +252,63 @@ bank, not against the swap condition itself.
    * - Progress
      - cycle
      - liveness: from every state the empty state can be reached
+   * - Every window leaves ``harq_out`` whole and in order, with ``tlast`` on
+       its last data beat, whatever its stored stream did
+     - stored
+     - the controller checks the header order per carrier, every word's tags,
+       the beat count and ``tlast``
+   * - No deadlock
+     - stored
+     - rumur's deadlock detection; liveness: from every state, a state with
+       no window, no stored beat and nothing owed can be reached
+   * - A data beat with no stored beat carries the error flag
+     - stored
+     - checked on every retransmission data beat
+   * - Once a stream has ended, every later data beat of its window carries
+       the error flag
+     - stored
+     - the controller notes an early ``tlast`` and each flagged beat
+   * - No stored beat is combined with a window whose tags it does not
+       carry, nor with a later window that has its tags
+     - stored
+     - the stored beat's tags and its left-over flag, on every combined beat
+   * - The stored beats that come ahead of a stream's first fault are
+       combined with their own data beats, without the error flag
+     - stored
+     - the controller keeps the number of beats sent before the first fault
+       of the window
+   * - The next retransmission window after a broken stream is combined from
+       its own first stored beat
+     - stored
+     - the same check on data beat 0, with its own error
+   * - A new-data beat is never combined or flagged
+     - stored
+     - checked on every new-data beat
 
 Each model also has cover points that must be hit, such as a grant in flight
 while a swap is otherwise due, a stale ``llr_request`` seen after a grant, a
 stored beat that waits for its word, and a swap due while a last word waits
-in staging. A model with a cover point that is never hit fails.
+in staging. The stored-stream model must see an early ``tlast``, a wait that
+runs out, a left-over stored beat held through a new-data window and
+discarded by a later retransmission window, a stored beat held when its
+stream ends, and a retransmission window combined after a broken stream. A
+model with a cover point that is never hit fails.
 
 Results
 -------
 
-The figures come from ``make model`` on one thread in run ``ninth_pass``
-(``runs/ninth_pass.rst``), beside a detailed route on 12 threads. Run
-``eleventh_pass`` did not run the models again. The models and
-``mk/model.mk`` have not changed since they were written.
+The figures come from ``make model`` on one thread for release 1.1. The whole
+target, with every seeded fault and the compiles, takes about 6 minutes. Run
+``ninth_pass`` (``runs/ninth_pass.rst``) gave the same state and rule counts
+for ``llr_east`` and ``llr_bank_pipe`` in 126 s and 48 s, beside a detailed
+route on 12 threads.
 
 =====================  ==========  ============  ========  =================================
 Run                    States      Rules fired   Time (s)  Result
 =====================  ==========  ============  ========  =================================
-``llr_east``           3,897,816   14,497,088    126       no error, every cover point hit
-``llr_bank_pipe``      86,616      585,262       48        no error, every cover point hit
+``llr_east``           3,897,816   14,497,088    98        no error, every cover point hit
+``llr_bank_pipe``      86,616      585,262       35        no error, every cover point hit
+``llr_harq``           659,256     1,698,832     11        no error, every cover point hit
 =====================  ==========  ============  ========  =================================
 
 Each seeded fault is a value of the ``VARIANT`` constant, which the make file
@@ -215,12 +339,49 @@ sets in a copy of the model.
    * - ``llr_bank_pipe`` fault 3
      - grant and swap allowed in one cycle
      - bank swapped in the cycle of a grant
+   * - ``llr_harq`` fault 1
+     - ``harq_in_tlast`` ignored and no wait, as in release 1.0
+     - deadlock
+   * - ``llr_harq`` fault 2
+     - the wait also counts while ``harq_out`` is full
+     - intact stored beat not combined with its own data beat
+   * - ``llr_harq`` fault 3
+     - ``missing`` not cleared at the window's last data beat
+     - retransmission window after a broken stream not combined from its own
+       first stored beat
+   * - ``llr_harq`` fault 4
+     - the mark sets only held entries, so an empty buffer reads as a good beat
+     - data beat without a stored beat lacks the error flag
+   * - ``llr_harq`` fault 5
+     - stored beats matched on the carrier number alone
+     - data combined with another window's stored beat
+   * - ``llr_harq`` fault 6
+     - the rest of a window dropped once its stream has ended
+     - window not whole and in order on ``harq_out``
+   * - ``llr_harq`` run 7
+     - no fault: a retransmission window may reuse the tags of a held stored
+       beat
+     - left-over stored beat combined with a later window
+   * - ``llr_harq`` fault 8
+     - the wait counts only while a stored beat of another window is held
+     - liveness "quiescence reachable" violated, checked without the deadlock
+       search
+   * - ``llr_harq`` fault 9
+     - a new-data word takes a stored beat whose tags match
+     - new-data beat combined or flagged
+   * - ``llr_harq`` fault 10
+     - the mark sets only free entries
+     - error flag cleared within an ended stream
 
-Each fault reads a sentence of the interface in a way that its text allows.
-The next section gives the rule that excludes it. Every counterexample is
-written out, step by step and with its expected outcome, in
-``tests/cases/protocol_*.txt``. The top bench carries out the bench case at
-the end of each file, and every window is checked against the model.
+Each fault of ``llr_east`` and ``llr_bank_pipe`` reads a sentence of the
+interface in a way that its text allows, and `Decisions`_ gives the rule that
+excludes it. Fault 1 of ``llr_harq`` is the top of release 1.0, and its other
+faults are slips against the 1.1 text of :doc:`interface`. Fault 8 is checked with ``--deadlock-detection off``,
+because its stuck states would otherwise end the run as a deadlock before
+the liveness check. Every counterexample is written out, step by step and with
+its expected outcome, in ``tests/cases/protocol_*.txt``. The top bench
+carries out the bench case at the end of each file of the first two models,
+and every window is checked against the model.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +414,52 @@ the end of each file, and every window is checked against the model.
      - five windows back to back at K = 1 on every carrier, so that a
        partition always has a closed window waiting when a stale grant could
        reach it; every window must leave ``harq_out`` once
+
+The cases of the stored-stream model are not in the top bench yet. Each
+needs a HARQ controller in the bench that can hold back, repeat and delay
+stored beats, and a reference model that gives the combined beats of a broken
+stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Case
+     - Found by
+     - What the run must do
+   * - ``protocol_stored_tlast_lost.txt``
+     - faults 1, 4, 8
+     - stop a K = 1 stream before its ``tlast`` beat; the last data beat
+       leaves flagged with its own LLRs, 4,096 cycles after
+       ``harq_out_tvalid`` falls and not before
+   * - ``protocol_stored_beat_lost.txt``
+     - fault 6
+     - lose stored beat 1 of 4; beats 2 and 3 are combined one data beat
+       early, and data beat 3 leaves flagged at once, with ``tlast``
+   * - ``protocol_wait_harq_out_full.txt``
+     - fault 2
+     - hold ``harq_out_tready`` low 5,000 cycles from the header; no data
+       beat flagged
+   * - ``protocol_next_window_after_break.txt``
+     - fault 3
+     - a whole stream right after a broken one, with and without a new-data
+       window between; no flag in the second window
+   * - ``protocol_stored_beat_repeated.txt``
+     - fault 5
+     - send stored beat 1 twice; the ``tlast`` beat is left over and is the
+       only beat discarded, at the next retransmission window
+   * - ``protocol_stored_beat_after_end.txt``
+     - fault 10
+     - lose beat 1 and send beat 3 twice back to back; the second copy is
+       taken as in error and data beat 3 is flagged
+   * - ``protocol_stored_tags_reused.txt``
+     - run 7, fault 9
+     - a left-over beat held through 15 short TTIs until its window and TTI
+       numbers come round again (see `Findings`_)
+
+The bench's watchdog must allow for the 4,096-cycle wait, and its end-of-run
+check must count lost, repeated and left-over stored beats apart from the
+beats that are combined exactly once.
 
 The sweep of carrier 1 runs to 80 cycles rather than 40, because a pass at
 K = 1 takes about 66 cycles from its grant to ``llr_last``. Only the longer
@@ -304,6 +511,43 @@ ran. The models check the design with them, and the RTL must follow them.
 * ``llr_request`` may rise again one cycle after its drop when the other half
   holds a closed window. The bank control needs no gap to tell the two
   windows apart, because it grants a carrier once per bank.
+* The wait runs out only when the controller owes no stored beat and
+  ``harq_out`` is empty. The stored-stream model reads the controller's limit
+  of 4,000 cycles against the wait of 4,096 as this order of events, which is
+  the only time it uses. A wait that also counts while ``harq_out`` is full
+  flags a whole stream whose controller holds its beats back until it takes
+  the header (``protocol_wait_harq_out_full.txt``).
+* A matching stored beat that arrives after its window's stream has ended is
+  combined as in error, one per data word, rather than discarded at once.
+  Both give the same beats at the ports, and the model follows the RTL. The
+  mark must reach held and free entries of the buffer alike
+  (``protocol_stored_tlast_lost.txt``, ``protocol_stored_beat_after_end.txt``).
+* A stored beat carries no word number, so after a lost beat the later beats
+  are combined one data beat early, and nothing at the ports shows it until
+  the early ``tlast``. The model checks the beats ahead of a stream's first
+  fault against their own stored beats, and every beat after an early end or
+  a wait for the error flag.
+* The left-over beats of a window are discarded only by a later
+  retransmission window. A new-data window leaves them in the buffer, as
+  :doc:`interface` states. `Findings`_ gives the case that this rule leaves
+  open.
+
+Findings
+--------
+
+A left-over stored beat can meet a window with its own tags
+(``protocol_stored_tags_reused.txt``). :doc:`interface` states that the next
+retransmission window after a broken stream is combined from its own first
+stored beat in every case. A stream with a repeated beat leaves its ``tlast``
+beat over, and only a retransmission window discards it. If every window of
+every carrier is new data for 16 TTIs, the beat is still held when its
+carrier, window and TTI numbers come round again. When that window is a
+retransmission, the top combines the old beat with its first data beat,
+ends its stream early at the old ``tlast``, flags its other data beats and
+leaves its own ``tlast`` beat over with the same tags. Run 7 shows the trace.
+This stays open. The top could discard every stored beat that it holds while
+a new-data data word passes, since the controller sends none before the
+header of its window, or the interface could state the 16-TTI limit.
 
 What the models leave out
 -------------------------
@@ -311,8 +555,9 @@ What the models leave out
 * The west side: symbols, configuration beats, the ``sym_`` queue and its
   credit flow, and window closing, which is a free event.
 * Error handling: windows in error, windows dropped at a TTI start, K = 0,
-  and stored beats with the error bit. A stored beat for another window is
-  modelled only as the seeded fault.
+  and stored beats with the error bit. In the message model a stored beat
+  for another window is modelled only as the seeded fault, and the
+  stored-stream model has only left-over beats of earlier windows.
 * Data values and the LLR arithmetic. Words carry tags, and the checks compare
   tags.
 * Reset.
@@ -327,5 +572,18 @@ What the models leave out
   limit in a trial of which no record is kept, so windows were cut to one
   word. A longer
   pass only holds a grant longer.
+* In the stored-stream model, the partitions, the banks and the drain order,
+  which the message model covers. The read side starts windows freely.
+* The cycles of the combiner: the wait count, the registered ready of the
+  stored-beat buffer, the cycle in which the mark reaches a free entry, and
+  the margin of 96 cycles between the controller's limit and the wait. The
+  bench cases check these at the ports.
+* Streams that break more than twice in one window, windows of more than
+  three words, stored beats with the error bit, stored beats that no header
+  asked for, and long runs of left-over beats. A controller that sends
+  thousands of extra beats can hold off a later window's own beats past the
+  wait, and the model does not reach that case.
+* Reuse of a held stored beat's tags, which the model forbids outside run 7
+  (see `Findings`_).
 * Fairness and latency. Liveness shows that quiescence can be reached from
   every state, not that every schedule reaches it or how soon.
