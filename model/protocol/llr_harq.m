@@ -30,8 +30,7 @@ type
   index_t: 0..MAX_WORDS-1;
   count_t: 0..MAX_WORDS;
 
-  -- Stored beat on harq_in; index and stale are reference fields that the
-  -- design never reads
+  -- Stored beat on harq_in. The design never reads index and stale.
   stored_t: record
     carrier: carrier_t;
     seq: seq_t;
