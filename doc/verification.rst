@@ -65,12 +65,13 @@ reset, two seeds           resets with ``harq_out`` stalled and a carrier    DR-
                            stalled, random start, a beat offered in the
                            first cycle, readies within 8 cycles
 race                       carriers 0 and 1 retransmit with K = 15 and 1     case 1
-tags                       stored beats with wrong tags and with the error   case 4
-                           bit
+tags                       stored beats with wrong tags and with the error   case 4,
+                           bit, then the broken stored streams below         release 1.1
 errors                     the write-side error set on every carrier         DR-06, DR-07
 test_mode                  one-cycle resets in mid-traffic with              reset bypass
                            ``test_mode`` high
-random, two seeds          all of the above mixed                            all
+random, two seeds          all of the above mixed, with one retransmission   all
+                           window in ten given a broken stored stream
 protocol                   the cases in ``tests/cases/protocol_*.txt``       model cases
                            (see :doc:`protocol`)
 =========================  ================================================  ==============
@@ -91,6 +92,122 @@ the bench cannot see ``cfg_grant`` and these faults do damage only while a
 grant waits for the bank. The ``stall``, ``dr02``, ``workload`` and
 ``random`` runs fail on the first two, and no run fails on the third, which
 stays a known gap of the top bench.
+
+Stored streams that break the rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The HARQ controller model can break the stored stream of a chosen
+retransmission window. The bench takes the stream as it is sent and pairs its
+beats with the window's data beats by the rules in :doc:`interface` (section
+"Stored streams that break the rules"). It predicts the data, ``tuser`` and
+``tlast`` of every combined beat from that pairing. A data beat left without a
+stored beat must carry its LLRs unchanged and the error flag. Stored beats
+after an early ``tlast`` or past the window's 4K are spare, and the top must
+take and discard them. The next retransmission window must be combined from
+its own first stored beat.
+
+A stream that stops without ``tlast`` is also timed. The data beat that ends
+it must be offered after 4,096 to 4,101 consecutive cycles with
+``harq_out_tvalid`` low, which is the wait plus the combine latency bound of
+5 cycles. No other data beat may follow 4,096 such cycles or more. A window in
+which ``harq_out`` stays idle for 4,102 cycles fails the run. ``test=tags``
+then resets the top and goes on with its next case, and every other run stops
+on a watchdog after 16,384 idle cycles.
+
+``test=tags`` runs these cases after its wrong-tag traffic. Each broken window
+is followed by a retransmission window of the same carrier whose stream keeps
+the rules. Beats are counted from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Case
+     - Stored stream
+     - Outcome checked on ``harq_out``
+   * - lost
+     - carrier 0, K = 2, beat 3 of 8 lost
+     - beats 3 to 6 combined with the stored beat after their own, beat 7
+       unchanged with the error flag
+   * - lost_last
+     - carrier 1, K = 1, the beat with ``tlast`` lost
+     - beat 3 offered after the wait, unchanged with the error flag
+   * - long
+     - carrier 2, K = 3, a 13th beat carries ``tlast``, then a new-data
+       window
+     - all 12 beats combined, the spare beat discarded when the next
+       retransmission window is combined
+   * - repeat
+     - carrier 3, K = 2, beat 4 sent twice
+     - beats 5 to 7 combined with the stored beat before their own, the
+       ``tlast`` beat discarded
+   * - back_to_back
+     - carrier 0, K = 1, two windows, ``tlast`` on beat 1 of the first while
+       beats 2 and 3 are still sent
+     - beats 2 and 3 unchanged with the error flag, stored beats 2 and 3
+       discarded, the second window combined in full
+   * - short
+     - all four carriers at once, K = 1 to 4, ``tlast`` on beat 0, 2, 10
+       and 7, nothing after it
+     - every later beat unchanged with the error flag
+   * - silent
+     - carrier 2, K = 1, no stored beat
+     - beat 0 offered after the wait, all four beats unchanged with the error
+       flag
+   * - stray
+     - carrier 3, K = 2, the stream stops after 5 beats, and a beat for
+       another TTI comes after 2,000 idle cycles
+     - beat 5 offered after the wait counted from beat 4, so the stray beat
+       does not restart it
+   * - pause
+     - carrier 1, K = 1, beat 2 held until ``harq_out`` has been idle for
+       3,990 cycles, which keeps the 4,000-cycle rule
+     - every beat combined, with no error flag
+
+The random runs draw the fault of one retransmission window in ten from a
+generator of their own: a lost beat, a stop without ``tlast``, an early
+``tlast`` with nothing after it or with the rest still sent, one beat more,
+or a repeated beat, at a random position.
+
+Release 1.0 ignores ``harq_in_tlast``. On its RTL, ``test=tags`` fails in
+lost, lost_last, short, silent and stray, where ``harq_out`` stays idle for
+4,102 cycles, and in back_to_back, where beats 2 and 3 carry no error flag
+and are combined with the trailing stored beats. Both random runs stop on the
+watchdog. The long, repeat and pause cases pass on release 1.0 as well, since
+release 1.0 already gives the outcome that the rules state for them. The
+other nine runs, and ``test=tags`` up to its first broken stream, print the
+same lines on both releases, cycle numbers included. All twelve runs take
+about 14 s of CPU time together on release 1.1, ``test=tags`` 0.8 s of it.
+
+The checks were also tried on planted faults in copies of the release 1.1
+combiner, built and run outside the repository's targets. Every one ended in
+``BENCH FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Planted fault
+     - First failing check
+   * - wait of 4,000 cycles
+     - beat ends a stream after 4,002 idle cycles (lost_last, silent, stray)
+   * - wait of 3,900 cycles
+     - the same, and beats 2 and 3 of pause carry the error flag
+   * - wait of 4,100 cycles
+     - ``harq_out`` idle for 4,102 cycles, then the beat after 4,102 (random
+       run, seed 1)
+   * - the end of a stream held for one data beat only
+     - beat 3 of back_to_back combined with a trailing stored beat, and each
+       later beat of short, silent and stray offered after 4,098 idle cycles
+   * - stored beats matched on the carrier number alone
+     - the spare beat of long combined with the next window's beat 0
+   * - no error flag on a beat without a stored beat
+     - ``tuser`` of beat 7 in lost
+   * - any stored beat restarts the wait
+     - ``harq_out`` idle for 4,102 cycles in stray
+
+For the carrier-number fault the bench copy left out the wrong-tag traffic
+ahead of the cases, which would have stopped the run first.
 
 Mutants
 -------
@@ -200,6 +317,15 @@ sign-off of run ``eleventh_pass`` the top's draw had 29 of 30 mutants caught
 (96.7%; control 19 of 20), with ``llr_write_side.sv:240`` and
 ``llr_read_seq.sv:354`` as its survivors, and the partition's draw 29 of 30
 caught and one proved equivalent (96.7%; control 18 of 20).
+
+On the release 1.1 sources (``signoff run signoff/llr_top.toml --only
+lock,design,bench,coverage,mutants`` with the patches in ``eco/``), the top's
+draw has 29 of 30 caught (96.7%; control 19 of 20, 95%), with the same two
+survivors. Four mutants fall in ``llr_combiner.sv`` and ``llr_skid.sv``, and
+all are caught. The stop of the wait counter (``timed_out`` stuck at 0) is
+caught by ``test=tags``. Coverage is 98.4% of lines and 98.2% of branches,
+and no line or branch of ``llr_combiner.sv`` or ``llr_skid.sv`` is left
+uncovered.
 
 Other checks
 ------------
