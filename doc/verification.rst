@@ -180,7 +180,8 @@ same lines on both releases, cycle numbers included. All twelve runs take
 about 14 s of CPU time together on release 1.1, ``test=tags`` 0.8 s of it.
 
 The checks were also tried on planted faults in copies of the release 1.1
-combiner, built and run outside the repository's targets. Every one ended in
+combiner and stored-beat skid buffer, built and run outside the repository's
+targets. Every one ended in
 ``BENCH FAIL``:
 
 .. list-table::
@@ -205,6 +206,10 @@ combiner, built and run outside the repository's targets. Every one ended in
      - ``tuser`` of beat 7 in lost
    * - any stored beat restarts the wait
      - ``harq_out`` idle for 4,102 cycles in stray
+   * - at the end of a stream, only skid entry 0 marked in error
+     - beat 3 of back_to_back combined with a trailing stored beat
+   * - at the end of a stream, only skid entry 1 marked in error
+     - beat 3 of lost_last without the error flag
 
 For the carrier-number fault the bench copy left out the wrong-tag traffic
 ahead of the cases, which would have stopped the run first.
@@ -325,7 +330,11 @@ survivors. Four mutants fall in ``llr_combiner.sv`` and ``llr_skid.sv``, and
 all are caught. The stop of the wait counter (``timed_out`` stuck at 0) is
 caught by ``test=tags``. Coverage is 98.4% of lines and 98.2% of branches,
 and no line or branch of ``llr_combiner.sv`` or ``llr_skid.sv`` is left
-uncovered.
+uncovered. A second draw (``--seed 2``) had 26 of 30 caught (control 18 of
+20). Its two top-level mutants in the combiner and the skid buffers were
+caught, and its six survivors lie in the partition's RTL (``llr_adder.sv``,
+``llr_root_divider.sv``, ``llr_leading_zeros.sv``, ``llr_correlator.sv`` and
+twice ``llr_write_side.sv``). They have not been analysed yet.
 
 Other checks
 ------------

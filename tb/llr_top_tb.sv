@@ -283,7 +283,7 @@ module llr_top_tb;
     endcase
   endfunction
 
-  // Place of stored beat position among the beats of stream_list, counting only the window's own
+  // Index in stream_list of the window's own stored beat number position, skipping beats for other windows
   function automatic int stream_index(int position);
     int seen = 0;
     foreach (stream_list[n])
