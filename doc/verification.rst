@@ -177,7 +177,8 @@ watchdog. The long, repeat and pause cases pass on release 1.0 as well, since
 release 1.0 already gives the outcome that the rules state for them. The
 other nine runs, and ``test=tags`` up to its first broken stream, print the
 same lines on both releases, cycle numbers included. All twelve runs take
-about 14 s of CPU time together on release 1.1, ``test=tags`` 0.8 s of it.
+14 to 18 s of CPU time together on release 1.1, ``test=tags`` about 1 s of
+it, and sign-off reports 22.4 s of simulation for them (``rtl_simulation_s``).
 
 The checks were also tried on planted faults in copies of the release 1.1
 combiner and stored-beat skid buffer, built and run outside the repository's
