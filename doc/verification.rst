@@ -202,7 +202,8 @@ targets. Every one ended in
      - beat 3 of back_to_back combined with a trailing stored beat, and each
        later beat of short, silent and stray offered after 4,098 idle cycles
    * - stored beats matched on the carrier number alone
-     - the spare beat of long combined with the next window's beat 0
+     - the spare beat of long combined with the next window's beat 0, and
+       the same in repeat when long keeps the rules
    * - no error flag on a beat without a stored beat
      - ``tuser`` of beat 7 in lost
    * - any stored beat restarts the wait
@@ -213,7 +214,8 @@ targets. Every one ended in
      - beat 3 of lost_last without the error flag
 
 For the carrier-number fault the bench copy left out the wrong-tag traffic
-ahead of the cases, which would have stopped the run first.
+ahead of the cases, which would have stopped the run first, and a second copy
+also left the long stream out.
 
 Mutants
 -------
