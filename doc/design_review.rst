@@ -131,3 +131,74 @@ Second reading
      - medium
      - the swap waits only for granted passes and needs one complete window.
      - protocol model; top bench stall runs
+
+Review of release 1.1
+---------------------
+
+The change of release 1.1, which recovers stored streams at
+``harq_in_tlast`` (see :doc:`interface`, "Stored streams that break the
+rules"), was reviewed by a reviewer who got only the interface chapter, the
+specification and the RTL change. The reviewer ran the combiner before and
+after the change side by side in a scratch simulation, so each finding came
+with a failing case. The last row came from the stored-stream protocol model
+(``model/protocol/llr_harq.m``). None of them needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RV-01
+     - A stored beat taken in the 4,096th cycle of the wait is discarded,
+       while the text counted only cycles in which no beat had arrived.
+     - medium
+     - the text ends the stream in the 4,096th cycle and calls a beat taken
+       in it too late; a controller that keeps the rule offers each owed
+       beat within 4,000 cycles.
+     - ``test=tags`` (cases silent and stray end 4,096 to 4,101 cycles after
+       ``harq_out_tvalid`` falls, case pause keeps a beat at 3,990); the
+       boundary cycle itself only in the review's simulation
+   * - RV-02
+     - A beat tagged for the next window, sent while that window's header
+       still waits in the top, is combined with the window if it is still
+       held when the window's first data beat arrives, and discarded
+       otherwise.
+     - medium
+     - the text calls a beat sent ahead of its header one that breaks the
+       rules, and gives both outcomes.
+     - none: the bench's controller sends no beat ahead of its header
+   * - RV-03
+     - Stored beats still owed at a reset: after reset the TTI numbers start
+       again, and a stale beat carries the tags of the first retransmission
+       window and ends its stream.
+     - medium
+     - the HARQ controller is reset with the top, or drops every stored
+       beat that it owes when ``rst_n`` falls.
+     - specification rule; the bench's controller drops its owed beats at
+       every reset of the reset, race and ``test_mode`` runs
+   * - RV-04
+     - With no retransmission window being combined, stray beats are not
+       all taken: the top holds two and ``harq_in_tready`` stays low.
+     - low
+     - the text gives the hold of two beats.
+     - ``test=tags`` checks that a spare beat is never combined, not when it
+       is taken
+   * - RV-05
+     - "Output beats" and "HARQ combining" named only the stored error bit
+       as a reason for the error flag on a data beat.
+     - low
+     - both sections name a data beat whose stream has ended.
+     - ``test=tags`` and the random runs check ``tuser`` of every beat
+   * - RV-06
+     - A repeated beat leaves the ``tlast`` beat over, and only a
+       retransmission window discards it. After 16 TTIs with no
+       retransmission window its tags come round again, and it ends the
+       stream of the window that reuses them.
+     - medium
+     - stated as a limit in the interface chapter; discarding held beats at
+       new-data words would change the RTL again and was not taken.
+     - protocol model, case ``protocol_stored_tags_reused.txt``

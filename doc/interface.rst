@@ -168,7 +168,9 @@ tti           [12:9]   TTI number of the carrier, modulo 16
 
 These are the bits of ``harq_out_tuser``, the same on the header and on every
 data beat of the window except the header bit, and except the error bit of a
-combined beat whose stored beat has its error bit set (see `Stored beats`_).
+combined beat whose stored beat has its error bit set or that has no stored
+beat because its window's stored stream has ended (see `Stored streams that
+break the rules`_).
 The header beat's ``tdata[3:0]`` holds K and the rest of its ``tdata`` is 0.
 The TTI number counts TTI-start symbols of the carrier since reset, starting
 from 0.
@@ -214,8 +216,10 @@ retransmission window being combined, by order alone, since a stored beat
 carries no word number. A stored beat whose carrier, window or TTI number
 differs from that window is taken and discarded, and it does not count toward
 the window's 4K stored beats. A stored beat that
-arrives while a new-data window drains waits until the next retransmission
-window, where it is compared in the same way.
+arrives while no retransmission window is combined (the top is idle, or a
+header or a new-data window drains) waits until the next retransmission
+window, where it is compared in the same way. The top holds at most two such
+beats, and ``harq_in_tready`` stays low after that.
 
 Stored streams that break the rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,10 +235,11 @@ come:
   error bit set. A matching stored beat that arrives during those data beats
   is taken and discarded.
 * A stream that stops without ``tlast`` is ended in the same way. A data beat
-  that waits for its stored beat ends the stream after 4,096 consecutive
-  cycles in which ``harq_out_tvalid`` is low and no stored beat of the window
-  has arrived. That data beat and each later one of the window are combined
-  with 0 and carry the error flag.
+  that waits for its stored beat ends the stream in the 4,096th consecutive
+  cycle in which ``harq_out_tvalid`` is low and the top holds no stored beat
+  of the window. A stored beat taken on ``harq_in`` in that cycle is too late
+  and is discarded. That data beat and each later one of the window are
+  combined with 0 and carry the error flag.
 * In a stream longer than 4K beats, the first 4K beats are combined in order
   with the window's data beats. The rest carry the window's tags but are
   left over once the window has left, so they are taken and discarded as
@@ -246,8 +251,21 @@ come:
   its ``tlast`` beat. After a repeated beat, the later beats are combined one
   data beat late and the ``tlast`` beat is left over.
 
+A stored beat is compared with a window when it reaches the front of the
+top's two stored-beat entries while a data beat of a retransmission window
+waits at the head of the read queue. A beat tagged for a window whose header
+has not yet been taken on ``harq_out`` was not asked for, so it breaks the
+rules above: it is discarded, or it is combined with its window if it is
+still held when that window's first data beat arrives.
+
 The next retransmission window is combined from its own first stored beat in
-every case. Streams that keep the rules above give the same ``harq_out``
+every case where the controller sends no beat ahead of its header, with one
+limit. A left-over beat is discarded only by a retransmission window. If its
+carrier's TTI numbers, which count modulo 16, come round to its own again
+before any retransmission window is combined, the beat matches the window
+that reuses its tags: it is combined with that window's first data beat and
+ends its stream early. This takes 16 TTIs in which no retransmission window
+is combined on any carrier after the fault. Streams that keep the rules above give the same ``harq_out``
 beats, in the same cycles, as release 1.0, which ignored ``tlast``.
 
 Order and arbitration
@@ -285,7 +303,11 @@ logic behind it is in reset. The first beats after reset can be offered in the
 first cycle after ``rst_n`` rises; ``sym<c>_ready`` and ``harq_in_tready``
 rise within 8 cycles after that. A beat taken at either of the first two
 rising edges after ``rst_n`` falls is lost. Reset clears every window, the pending configuration, the TTI
-numbers and the banks.
+numbers and the banks. The HARQ controller must be reset with the top, or
+drop every stored beat that it owes when ``rst_n`` falls, because the TTI
+numbers start again from 0 and a stale beat can carry the tags of a new
+window. It offers no stored beat before the first retransmission header after
+reset.
 
 With ``test_mode`` = 1 the reset bypasses the synchronizer and every reset
 pipeline register, so every register is reset at each rising edge at which

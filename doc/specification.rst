@@ -192,7 +192,10 @@ HARQ combining
 For a retransmission window, each LLR is added to the stored soft bit at the
 same place of the matching stored beat, and the sum is saturated to -15 to 15.
 A stored beat with its error bit set counts as all zeros, and its combined
-beat carries the error flag. New-data windows leave unchanged.
+beat carries the error flag. A data beat that has no stored beat, because its
+window's stored stream ended early or stopped, is combined with 0 and carries
+the error flag too (see :doc:`interface`, "Stored streams that break the
+rules"). New-data windows leave unchanged.
 
 Throughput and latency
 ----------------------
