@@ -6,10 +6,18 @@ patience = 4                   # four partitions and the top, read flat by the d
 [vars]
 top_work = "build/llr_top"
 
+# Release 1.1 is a functional ECO on release 1.0's final top (make
+# top-function-eco), so the layout is the ECO's and the netlist that equiv
+# proves it against is that of release 1.1's RTL.
 [files]
-synth = "$top_work/results/asap7/llr_top/base/1_2_yosys.v"
-odb = "$top_work/results/asap7/llr_top/base/6_final.odb"
-gds = "$top_work/results/asap7/llr_top/base/6_final.gds"
+synth = "$top_work/results/asap7/llr_top/function_eco/1_2_yosys.v"
+odb = "$top_work/results/asap7/llr_top/function_eco/6_final.odb"
+gds = "$top_work/results/asap7/llr_top/function_eco/6_final.gds"
+
+[frozen]
+start = "$top_work/results/asap7/llr_top/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 changes the combiner by ECO on release 1.0's layout and keeps its partitions, banks, pins and outline"
 
 [[mode]]                       # function; scan shift and the reset bypass held off
 name = "func"
@@ -94,6 +102,5 @@ names = [
          "harq_in_tdata[240]", "harq_in_tdata[241]", "harq_in_tdata[242]", "harq_in_tdata[243]",
          "harq_in_tdata[244]", "harq_in_tdata[245]", "harq_in_tdata[246]", "harq_in_tdata[247]",
          "harq_in_tdata[248]", "harq_in_tdata[249]", "harq_in_tdata[250]", "harq_in_tdata[251]",
-         "harq_in_tdata[252]", "harq_in_tdata[253]", "harq_in_tdata[254]", "harq_in_tdata[255]",
-         "harq_in_tlast"]
-reason = "a stored beat holds 48 soft bits in bits 239:0, so bits 255:240 are not read, and the specification leaves harq_in_tlast unused"
+         "harq_in_tdata[252]", "harq_in_tdata[253]", "harq_in_tdata[254]", "harq_in_tdata[255]"]
+reason = "a stored beat holds 48 soft bits in bits 239:0, so bits 255:240 are not read"

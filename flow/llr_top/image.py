@@ -5,7 +5,8 @@ import pya
 # Choose the kinds of boxes and their colours
 # The whole top is the default; scheme=packer draws the packer fence's
 # close-up, with the staging slots coloured by beat and the clock cells dark
-# over them, and scheme=carrier the final partition.
+# over them, scheme=carrier the final partition, and scheme=combiner the
+# combiner's part of the east fence with the cells of the functional ECO.
 scheme = globals().get("scheme", "top")
 if scheme == "top":
     kinds = ["fence", "partition", "bank", "keepout", "cell", "pin", "die"]
@@ -37,6 +38,17 @@ elif scheme == "carrier":
         "die": (0x000000, 1),
     }
     size = (870, 620)
+elif scheme == "combiner":
+    kinds = ["frame", "cell", "combiner", "queue", "clock", "new"]
+    style = {
+        "frame": (0x000000, 1),
+        "cell": (0xd0d0d0, 0),
+        "combiner": (0x8fb4e0, 0),
+        "queue": (0x9fd89f, 0),
+        "clock": (0x404040, 0),
+        "new": (0xe02020, 0),
+    }
+    size = (760, 600)
 else:
     raise RuntimeError("image: unknown scheme " + scheme)
 
