@@ -27,6 +27,8 @@ fails when it finds an error, misses a cover point or runs for more than
 5 minutes, and the target fails when rumur or the compiler is missing. The
 target then runs every seeded fault (see `Results`_) and fails unless the
 fault raises its own error, so you can see that each check is able to fail.
+The one exception is fault 4 of the cycle model, which no port can show, and
+which must pass like the model itself.
 
 Message model
 -------------
@@ -175,17 +177,19 @@ in staging. A model with a cover point that is never hit fails.
 Results
 -------
 
-The figures come from ``make model`` on one thread in run ``ninth_pass``
-(``runs/ninth_pass.rst``), beside a detailed route on 12 threads. Run
-``eleventh_pass`` did not run the models again. The models and
-``mk/model.mk`` have not changed since they were written.
+The figures come from ``make -f mk/model.mk -j3 model`` for release 1.1,
+which added fault 4 of the cycle model, with each model on one thread. The
+two models give the same state and rule counts as in run ``ninth_pass``
+(``runs/ninth_pass.rst``), where they ran beside a detailed route in 126 s
+and 48 s.
 
-=====================  ==========  ============  ========  =================================
-Run                    States      Rules fired   Time (s)  Result
-=====================  ==========  ============  ========  =================================
-``llr_east``           3,897,816   14,497,088    126       no error, every cover point hit
-``llr_bank_pipe``      86,616      585,262       48        no error, every cover point hit
-=====================  ==========  ============  ========  =================================
+=========================  ==========  ============  ========  =================================
+Run                        States      Rules fired   Time (s)  Result
+=========================  ==========  ============  ========  =================================
+``llr_east``               3,897,816   14,497,088    113       no error, every cover point hit
+``llr_bank_pipe``          86,616      585,262       35        no error, every cover point hit
+``llr_bank_pipe`` fault 4  87,544      590,320       37        no error, every cover point hit
+=========================  ==========  ============  ========  =================================
 
 Each seeded fault is a value of the ``VARIANT`` constant, which the make file
 sets in a copy of the model.
@@ -213,12 +217,17 @@ sets in a copy of the model.
      - pass ends when ``llr_last`` reaches the top
      - bank swapped while a granted pass is incomplete
    * - ``llr_bank_pipe`` fault 3
-     - grant and swap allowed in one cycle
+     - grant and swap allowed in one cycle, with the grant's slot reserved in
+       the old write bank
      - bank swapped in the cycle of a grant
+   * - ``llr_bank_pipe`` fault 4
+     - grant and swap allowed in one cycle, as ``llr_bank_ctrl.sv`` does
+       without the swap term of its grant
+     - none; the run must pass (see `Grant in the cycle of a swap`_)
 
-Each fault reads a sentence of the interface in a way that its text allows.
-The next section gives the rule that excludes it. Every counterexample is
-written out, step by step and with its expected outcome, in
+Faults 1 to 3 each read a sentence of the interface in a way that its text
+allows. The next section gives the rule that excludes each of them. Every
+counterexample is written out, step by step and with its expected outcome, in
 ``tests/cases/protocol_*.txt``. The top bench carries out the bench case at
 the end of each file, and every window is checked against the model.
 
@@ -286,7 +295,9 @@ ran. The models check the design with them, and the RTL must follow them.
   time (``protocol_stale_request.txt``).
 * A swap takes priority over a grant. When both are due in one cycle, the
   swap goes ahead and the grant follows in the next cycle into the new write
-  bank, whose words are free (``protocol_swap_grant_same_cycle.txt``).
+  bank, whose words are free (``protocol_swap_grant_same_cycle.txt``). The
+  RTL keeps this rule, but breaking it there changes nothing at the ports
+  (see `Grant in the cycle of a swap`_).
 * The HARQ controller must accept every ``harq_out`` beat, header or data,
   without waiting for ``harq_in``. A controller that first sends all stored
   beats of a window deadlocks, because the top takes only a few stored beats
@@ -304,6 +315,54 @@ ran. The models check the design with them, and the RTL must follow them.
 * ``llr_request`` may rise again one cycle after its drop when the other half
   holds a closed window. The bank control needs no gap to tell the two
   windows apart, because it grants a carrier once per bank.
+
+Grant in the cycle of a swap
+----------------------------
+
+Fault 4 of the cycle model is the fault that you get when you remove the
+``~swap`` term from ``offer`` in ``llr_bank_ctrl.sv``. The swap clears
+``used`` in the cycle of the grant, so the grant reserves no slot, and the
+carrier's ``llr_request`` is still high at the top in the next cycle. The bank
+control therefore grants the carrier again, into the new write bank, and
+reserves its slot there. ``cfg_grant`` is high for two cycles instead of one.
+The partition takes a grant only while its own ``llr_request`` is high, and it
+drops ``llr_request`` when it takes the first cycle, so it ignores the second.
+Exactly one pass runs, and its words are written into the new write bank,
+under the slot reserved in the second cycle.
+
+The fault can act only on a request that the top sees for the first time in
+the cycle of a swap. A request seen in any earlier cycle has been granted
+already, or waits because the carrier's slot is taken, and a taken slot masks
+the grant in the cycle of the swap as well. A partition raises
+``llr_request`` as its refine solve starts, and the refine solve takes 29
+cycles. With the fault, the grant reaches the read sequencer 5 cycles after
+the solve starts for carriers 0 and 1 (3 for carriers 2 and 3), one cycle
+earlier than without it, and pass 2 starts when the solve ends in both
+cases. From then on the partition and the bank control hold the same state
+as in the correct design, so every port behaves the same in every cycle.
+
+The model checks the part of this that does not depend on the solve time.
+In variant 4 the partition ignores a grant that meets a low ``llr_request``,
+as ``llr_read_seq.sv`` does, and every error check and the liveness check
+pass, with the cover point "grant meets a low llr_request" hit. Three
+changes to the variant show what holds the result:
+
+* With a partition that takes every grant, the model reports "cfg_grant
+  during an LLR pass", which is the second cycle of the grant.
+* Without the second grant (a carrier with an open grant into the write bank
+  is not granted again), the model reports "bank swapped while a granted pass
+  is incomplete", because nothing then holds the swap for the first grant's
+  pass.
+* With the swap term kept, the cover point is never hit and the run fails,
+  so the run does exercise the fault.
+
+A simulation of the RTL with the fault planted and without it, over the 12
+bench runs and 72 more runs with other seeds (``random``, ``protocol``,
+``stall`` and ``workload``), gave the same values on every output port in
+every cycle. The fault acted 28 times in those runs. These simulations and
+the three changed models were run on copies outside the repository's
+targets. The bench therefore
+cannot catch it, and :doc:`verification` lists it as a miss.
 
 What the models leave out
 -------------------------

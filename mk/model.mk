@@ -21,13 +21,17 @@ expect_llr_bank_pipe_fault1 := second grant to one carrier in one bank
 expect_llr_bank_pipe_fault2 := bank swapped while a granted pass is incomplete
 expect_llr_bank_pipe_fault3 := bank swapped in the cycle of a grant
 
-MODEL_RUNS := $(MODELS) $(MODEL_FAULTS)
+# Seeded faults that no port can show, under which every check must pass
+MODEL_UNSEEN := llr_bank_pipe_fault4
+
+MODEL_RUNS := $(MODELS) $(MODEL_FAULTS) $(MODEL_UNSEEN)
 
 .PHONY: model model-tools model-clean FORCE
 .SECONDARY: $(foreach run,$(MODEL_RUNS),$(MODEL_OUT)/$(run).m $(MODEL_OUT)/$(run).c $(MODEL_OUT)/$(run).bin)
 
-model: model-tools $(MODELS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAULTS:%=$(MODEL_OUT)/%.caught)
-	@echo "model: all protocol checks passed, every seeded fault caught"
+model: model-tools $(MODELS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAULTS:%=$(MODEL_OUT)/%.caught) \
+       $(MODEL_UNSEEN:%=$(MODEL_OUT)/%.pass)
+	@echo "model: all protocol checks passed, every seeded fault caught or, where no port shows it, passed"
 
 model-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }

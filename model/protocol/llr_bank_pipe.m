@@ -14,7 +14,9 @@ const
   -- Set by mk/model.mk for the seeded faults: 1 reserves a slot only when
   -- the window's first beat arrives, 2 ends a pass when llr_last arrives
   -- rather than when its last word is written, 3 lets a grant and a swap
-  -- fall in the same cycle.
+  -- fall in the same cycle, with the grant's slot in the old write bank.
+  -- 4 lets them fall in one cycle as llr_bank_ctrl.sv would without the
+  -- swap term of its grant, and must pass (see "Issue grants").
   VARIANT: 0;
 
 type
@@ -194,12 +196,18 @@ begin
               & (exists c: carrier_t do slot[wb][c].state = FULL end);
   for c: carrier_t do
     grant_now[c] := request_seen[c] & slot[wb][c].state = EMPTY
-                    & (VARIANT = 3 | !swap_now);
+                    & (VARIANT = 3 | VARIANT = 4 | !swap_now);
   end;
 
-  -- Issue grants
+  -- Issue grants. In variant 4 the swap clears the slot record in the cycle
+  -- of the grant, as it clears used in the RTL, so the grant reserves nothing
+  -- and the stale llr_request is granted again in the next cycle. The pass
+  -- of the first grant is written into the new write bank.
   for c: carrier_t do
-    if grant_now[c] then
+    if grant_now[c] & VARIANT = 4 & swap_now then
+      open_grant[c] := true;
+      open_bank[c] := 1 - wb;
+    elsif grant_now[c] then
       if grants[wb][c] = 1 then
         error "second grant to one carrier in one bank";
       end;
@@ -299,7 +307,7 @@ begin
   -- which still goes to the old write bank
   if swap_now then
     for c: carrier_t do
-      if grant_now[c] then
+      if grant_now[c] & VARIANT != 4 then
         error "bank swapped in the cycle of a grant";
       end;
       if open_grant[c] & open_bank[c] = wb then
@@ -336,9 +344,11 @@ begin
     grant_out[c] := grant_now[c];
   end;
 
-  -- Partition: take the grant, send the pass, close windows
+  -- Partition: take the grant, send the pass, close windows. In variant 4
+  -- a grant that meets a low llr_request is ignored, as llr_read_seq.sv
+  -- ignores it, which drops the repeated grant.
   for c: carrier_t do
-    if grant_in[c] then
+    if grant_in[c] & !(VARIANT = 4 & !request_out[c]) then
       if granted[c] then
         error "cfg_grant during an LLR pass";
       end;
@@ -394,3 +404,7 @@ cover "both carriers staged"
 
 cover "swap due while a last word is staged"
   drain_done() & (exists c: carrier_t do staged[c] > 0 end);
+
+-- Variant 4 only, where it is the repeated grant
+cover "grant meets a low llr_request"
+  VARIANT != 4 | (exists c: carrier_t do grant_pipe[c][stages(c)] & !request_out[c] end);

@@ -33,11 +33,12 @@ The layout is the one that run `eleventh_pass` (`make signoff` at commit
 release run's figures and flat timing reports are the same. The documents
 cite run `eleventh_pass` for them.
 
-Open: the top bench cannot see the grant to each partition, because sign-off
-lets no bench reach inside the design, so a grant allowed in the cycle of a
-bank swap, planted in a copy of the RTL, passes every bench run
-(`doc/verification.rst`). The memories have typical timing only, so power, IR
-drop and the Liberty views at SS and FF are estimates.
+A grant allowed in the cycle of a bank swap, planted in a copy of the RTL,
+passes every bench run. It changes no output port in any cycle
+(`doc/protocol.rst`, "Grant in the cycle of a swap"), so it stays listed as a
+miss of the planted faults (`doc/verification.rst`). Open: the memories have
+typical timing only, so power, IR drop and the Liberty views at SS and FF are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
