@@ -79,18 +79,49 @@ The workload run prints ``FIGURE combine_latency``, the largest latency from
 a stored beat taken on ``harq_in`` to its combined beat on ``harq_out``.
 ``test=protocol`` takes about 2.1 s of CPU time.
 
-The checks of ``test=protocol`` were tried on planted faults, in copies of
-the RTL and bench that were built and run outside the repository's targets.
-The run ended in ``BENCH FAIL`` on grants without ``llr_request``, on
-``harq_in_tready`` that never falls, on the bench's bound of 5 stored beats
-set to 4, on banks drained in decreasing carrier order and on stored beats
-matched on the carrier number alone. It passed on a swap that ignores a grant
-until its first beat arrives, on a slot taken only at the first beat (a
-second ``cfg_grant``) and on a grant allowed in the cycle of a swap, because
-the bench cannot see ``cfg_grant`` and these faults do damage only while a
-grant waits for the bank. The ``stall``, ``dr02``, ``workload`` and
-``random`` runs fail on the first two, and no run fails on the third, which
-stays a known gap of the top bench.
+Planted faults
+--------------
+
+The checks of the top bench are tried on planted faults. Each fault is a
+patch in ``tests/cases/faults/`` with an entry in ``signoff/llr_top.toml``,
+and sign-off plants it in a copy of the project and its build folder and
+requires the named run to fail (``signoff run signoff/llr_top.toml --only
+faults``). The bench builds from ``build/eco/src``, so every entry runs
+``make eco-sources`` after the patch. That copies ``rtl/``, ``tb/`` and
+``model/`` and applies the patches in ``eco/`` on top with no fuzz, so a
+fault in ``rtl/`` or ``tb/`` must leave their context lines as they are. The
+fault on ``harq_in_tready`` lies in lines that ``eco/rtl.patch`` changes, so
+its patch adds a further patch to ``eco/``, named to sort after
+``eco/rtl.patch``, which applies to the release 1.1 combiner.
+
+========================  ==============================================  ========  ==========================================
+Patch                     Fault                                           Run       First error of the run
+========================  ==============================================  ========  ==========================================
+grant_without_request     a free slot is granted whether or not           protocol  watchdog, because the slots are taken at
+                          ``llr_request`` is high                                   reset by grants that no partition takes
+harq_in_ready_stuck       ``harq_in_tready`` held high outside reset      protocol  ``harq_in_tready`` still high after 6
+                                                                                    stored beats, bound 5
+stored_bound_four         the bench's bound of 5 stored beats set to 4    protocol  ``harq_in_tready`` still high after 5
+                                                                                    stored beats, bound 4
+drain_descending          a bank drained in decreasing carrier order      protocol  carrier 1 leaves ``harq_out`` in place 0
+stored_match_carrier      stored beats matched on the carrier number      protocol  window 0 combined with the beat tagged
+                          alone                                                     for window 1
+swap_ignores_grant        a grant holds back the swap only from its       stall     carrier 0 window 11 differs from the model
+                          first beat
+slot_at_first_beat        the slot taken at the first beat, not at the    stall     carrier 0 window 11 differs from the model
+                          grant, so stale requests are granted again
+========================  ==============================================  ========  ==========================================
+
+``test=protocol`` passes on the last two, because the bench cannot see
+``cfg_grant`` and these faults do damage only while a grant waits for the
+bank. The ``stall``, ``dr02`` and ``workload`` runs and ``random`` with seed 1
+fail on both.
+
+A grant allowed in the cycle of a swap (``offer`` in ``llr_bank_ctrl.sv``
+without its ``~swap`` term) is missed by every run and has no entry. It
+changes no output port in any cycle, so no bench can catch it. The reason is
+given in :doc:`protocol` under "Grant in the cycle of a swap", and fault 4 of
+the cycle model checks the protocol with it.
 
 Mutants
 -------

@@ -97,3 +97,40 @@ names = [
          "harq_in_tdata[252]", "harq_in_tdata[253]", "harq_in_tdata[254]", "harq_in_tdata[255]",
          "harq_in_tlast"]
 reason = "a stored beat holds 48 soft bits in bits 239:0, so bits 255:240 are not read, and the specification leaves harq_in_tlast unused"
+
+# Planted faults of the bank swap and the combiner. The bench builds from
+# build/eco/src, so each entry writes it again with the eco/ patches on top.
+[[fault]]
+patch = "tests/cases/faults/grant_without_request.patch"
+build = "make eco-sources"
+fails = "bench:run/test=protocol"
+
+[[fault]]                      # a further eco/ patch, since eco/rtl.patch changes these lines
+patch = "tests/cases/faults/harq_in_ready_stuck.patch"
+build = "make eco-sources"
+fails = "bench:run/test=protocol"
+
+[[fault]]                      # bench bound one below the 5 stored beats that the top holds
+patch = "tests/cases/faults/stored_bound_four.patch"
+build = "make eco-sources"
+fails = "bench:run/test=protocol"
+
+[[fault]]
+patch = "tests/cases/faults/drain_descending.patch"
+build = "make eco-sources"
+fails = "bench:run/test=protocol"
+
+[[fault]]
+patch = "tests/cases/faults/stored_match_carrier.patch"
+build = "make eco-sources"
+fails = "bench:run/test=protocol"
+
+[[fault]]                      # test=protocol passes, since the bench cannot see cfg_grant
+patch = "tests/cases/faults/swap_ignores_grant.patch"
+build = "make eco-sources"
+fails = "bench:run/test=stall"
+
+[[fault]]                      # test=protocol passes, since the bench cannot see cfg_grant
+patch = "tests/cases/faults/slot_at_first_beat.patch"
+build = "make eco-sources"
+fails = "bench:run/test=stall"
