@@ -13,3 +13,4 @@ Ubrique-LLR
    design_review
    integration
    pins
+   release
