@@ -48,12 +48,15 @@ top-function-synth: eco-sources
 		$(TOP_FUNCTION_ORFS) VERILOG_FILES='$(TOP_FUNCTION_VERILOG)' do-yosys-canonicalize do-yosys,\
 		$(TOP_FUNCTION_RESULTS)/1_2_yosys.v)
 
-# Find the edits and apply them
+# Find the edits, apply them and check the result
 # Yosys flattens both netlists with the Liberty of every cell kind, and
-# function_patch.py compares them by simulation (see doc/floorplan.rst,
-# "Functional ECO"). function_eco.tcl applies the edits to a copy of release
-# 1.0's final database, places the new cells in their fence with every other
-# cell locked, and routes the changed nets.
+# function_patch.py compares them by simulation (see doc/release.rst).
+# function_eco.tcl applies the edits to a copy of release 1.0's final
+# database, places the new cells in their fence with every other cell locked,
+# and routes the changed nets. The patched netlist is then compared with the
+# new one again, on other random values, and must need no edit. Its copy
+# renames the nets of new input buffers, which share the buffer's name, since
+# Yosys takes no cell and wire of one name.
 TOP_FUNCTION_LIBERTY = $(sort $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -84,6 +87,17 @@ TOP_FUNCTION_PATCH_BUILD = rm -rf $(TOP_FUNCTION_WORK) && mkdir -p $(TOP_FUNCTIO
 		FUNCTION_EDITS=$(TOP_FUNCTION_WORK)/edits.txt FUNCTION_RESULT=7_1_function \
 		FUNCTION_ROUTE_ITERATIONS=$(TOP_FUNCTION_ROUTE_ITERATIONS) \
 		FUNCTION_ROUTE_ATTEMPTS=$(TOP_FUNCTION_ROUTE_ATTEMPTS) && \
+	$(TOP_FUNCTION_VERIFY)
+TOP_FUNCTION_VERIFY = mkdir -p $(TOP_FUNCTION_WORK)/verify && \
+	sed -E 's/^( *wire eco_input_[0-9]+);/\1_net;/; s/\((eco_input_[0-9]+)\)/(\1_net)/' \
+		$(TOP_FUNCTION_RESULTS)/7_1_function.v > $(TOP_FUNCTION_WORK)/verify/patched.v && \
+	FUNCTION_LIBERTY='$(TOP_FUNCTION_LIBERTY) $(TOP_CARRIER_VIEWS)/llr_carrier_slow.lib' \
+	FUNCTION_NEW=$(TOP_FUNCTION_RESULTS)/1_2_yosys.v FUNCTION_DATABASE=$(TOP_FUNCTION_WORK)/verify/patched.v \
+	FUNCTION_WORK=$(TOP_FUNCTION_WORK)/verify yosys -q -c $(TOP_FLOW)/function_netlists.tcl && \
+	$(PYTHON_EXE) $(TOP_FLOW)/function_patch.py --new $(TOP_FUNCTION_WORK)/verify/new.json \
+		--db $(TOP_FUNCTION_WORK)/verify/database.json --liberty $(TOP_FUNCTION_LIBERTY) --inserted 'scan_out*' \
+		--patch $(TOP_FUNCTION_WORK)/verify/edits.txt --report $(TOP_FUNCTION_WORK)/verify/report.txt \
+		--seed 2 --verify && \
 	test -f $(TOP_FUNCTION_RESULTS)/7_1_function.odb
 
 # Repair timing with release 1.0's timing ECO and its settings
@@ -112,21 +126,33 @@ TOP_FUNCTION_FINAL_BUILD = cp $(TOP_FUNCTION_RESULTS)/7_2_timing.odb $(TOP_FUNCT
 	klayout -zz -rd gds=$(TOP_FUNCTION_RESULTS)/6_final.gds -rd box=$(TOP_FUNCTION_RESULTS)/keepout.box \
 		-r $(TOP_FLOW)/final_keepout.py -rd inject=0,$(TOP_FUNCTION_RESULTS)/6_final.gds
 
+# Trace the scan chains of the finished layout
+# The check of scan shift reads the chain order from this file, which the
+# stitch stage wrote for release 1.0; the ECO's flops join the chains.
+TOP_FUNCTION_REPORTS = $(TOP_WORK)/reports/asap7/llr_top/$(TOP_FUNCTION_VARIANT)
+TOP_FUNCTION_CHAINS_INPUTS = cat $(TOP_STAMPS)/function-final $(TOP_FLOW)/scan_chains.tcl
+TOP_FUNCTION_CHAINS_BUILD = mkdir -p $(TOP_FUNCTION_REPORTS) && \
+	CHAINS_COUNT=4 CHAINS_DB=$(TOP_FUNCTION_RESULTS)/6_final.odb CHAINS_FILE=$(TOP_FUNCTION_REPORTS)/scan_chains.tsv \
+	$(TOP_CHECK) $(TOP_FLOW)/scan_chains.tcl
+
 .PHONY: top-function-eco
 top-function-eco: top-final top-function-synth
 	$(call top_run,function-patch,$(TOP_FUNCTION_PATCH_INPUTS),$(TOP_FUNCTION_PATCH_BUILD),$(TOP_FUNCTION_RESULTS)/7_1_function.odb)
 	$(call top_run,function-timing,$(TOP_FUNCTION_TIMING_INPUTS),$(TOP_FUNCTION_TIMING_BUILD),$(TOP_FUNCTION_RESULTS)/7_2_timing.odb)
 	$(call top_run,function-final,$(TOP_FUNCTION_FINAL_INPUTS),$(TOP_FUNCTION_FINAL_BUILD),$(TOP_FUNCTION_RESULTS)/6_final.gds)
+	$(call top_run,function-chains,$(TOP_FUNCTION_CHAINS_INPUTS),$(TOP_FUNCTION_CHAINS_BUILD),$(TOP_FUNCTION_REPORTS)/scan_chains.tsv)
 
 # Close-ups of the combiner before and after the functional ECO
-# New cells are red, the combiner's own blue, the drain's green and the clock
-# cells dark grey.
+# Both show the square around the new cells. New cells are red, the
+# combiner's own blue, the drain's green and the clock cells dark grey.
 .PHONY: top-image-combiner
 top-image-combiner:
-	for stage in base function_eco; do \
+	rm -f $(TOP_WORK)/llr_top_combiner.frame
+	for stage in function_eco base; do \
 		database=$(TOP_WORK)/results/asap7/llr_top/$$stage/6_final.odb; \
 		IMAGE_DB=$$database IMAGE_BOXES=$(TOP_WORK)/llr_top_combiner_$$stage.boxes \
-			IMAGE_NEW=$(TOP_FUNCTION_WORK)/edits.txt $(TOP_CHECK) $(TOP_FLOW)/image_combiner_boxes.tcl || exit 1; \
+			IMAGE_NEW=$(TOP_FUNCTION_WORK)/edits.txt IMAGE_FRAME=$(TOP_WORK)/llr_top_combiner.frame \
+			$(TOP_CHECK) $(TOP_FLOW)/image_combiner_boxes.tcl || exit 1; \
 		klayout -zz -rd boxes=$(TOP_WORK)/llr_top_combiner_$$stage.boxes -rd gds=$(TOP_WORK)/llr_top_combiner_$$stage.gds \
 			-rd png=$(TOP_WORK)/llr_top_combiner_$$stage.png -rd scheme=combiner -r $(TOP_FLOW)/image.py || exit 1; \
 	done

@@ -43,7 +43,8 @@ signoff-checks:
 	$(call signoff_step,pin-tracks,$(MAKE) --no-print-directory check-pin-tracks TOP_CHECK_DB=$(SIGNOFF_TOP_FINAL))
 	$(call signoff_step,vt,$(MAKE) --no-print-directory check-vt CHECKS_TOP_RESULTS=$(TOP_FUNCTION_RESULTS))
 	$(call signoff_step,scan,SCAN_REQUIRE_TOP=1 $(MAKE) --no-print-directory check-scan \
-		CHECKS_CARRIER_DB=$(SIGNOFF_CARRIER_FINAL) CHECKS_TOP_DB=$(SIGNOFF_TOP_FINAL))
+		CHECKS_CARRIER_DB=$(SIGNOFF_CARRIER_FINAL) CHECKS_TOP_DB=$(SIGNOFF_TOP_FINAL) \
+		CHECKS_TOP_REPORTS=$(TOP_FUNCTION_REPORTS))
 	$(call signoff_step,fourstate,FOURSTATE_REQUIRE_NETLIST=1 $(MAKE) --no-print-directory check-fourstate)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 

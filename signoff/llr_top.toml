@@ -17,20 +17,23 @@ gds = "$top_work/results/asap7/llr_top/function_eco/6_final.gds"
 [frozen]
 start = "$top_work/results/asap7/llr_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# Cells that the ECO removed: the logic of pop, of the marked entry bits and of
-# the sum registers' enables that release 1.1 replaced, the input buffer and
-# hold cell of harq_in_tuser[10], which fed only that logic, and the two
-# marked entry flops, which stay in place under the names of their new flop
-# kind.
+# Cells that the ECO removed: the logic of pop, of the enables of the sum
+# registers and of the marked entry bits that release 1.1 replaced, and the
+# two marked entry flops, which stay in place under the names of their new
+# flop kind. The list is the function-patch stage's own (edits.txt).
 except = [
-          "hold9362", "input6932", "u_combiner._2742_", "u_combiner._5389_",
-          "u_combiner._5391_", "u_combiner._5399_", "u_combiner._5400_", "u_combiner._5402_",
-          "u_combiner._5403_", "u_combiner._5405_", "u_combiner._5406_", "u_combiner._5408_",
-          "u_combiner._5409_", "u_combiner._5413_", "u_combiner._5414_", "u_combiner._5420_",
-          "u_combiner._5421_", "u_combiner._5423_", "u_combiner._5424_", "u_combiner._5436_",
+          "u_combiner._2723_", "u_combiner._2738_", "u_combiner._2739_", "u_combiner._2740_",
+          "u_combiner._2742_", "u_combiner._5389_", "u_combiner._5391_", "u_combiner._5393_",
+          "u_combiner._5394_", "u_combiner._5396_", "u_combiner._5397_", "u_combiner._5399_",
+          "u_combiner._5400_", "u_combiner._5402_", "u_combiner._5403_", "u_combiner._5405_",
+          "u_combiner._5406_", "u_combiner._5408_", "u_combiner._5409_", "u_combiner._5413_",
+          "u_combiner._5414_", "u_combiner._5416_", "u_combiner._5417_", "u_combiner._5418_",
+          "u_combiner._5420_", "u_combiner._5421_", "u_combiner._5423_", "u_combiner._5424_",
+          "u_combiner._5426_", "u_combiner._5427_", "u_combiner._5428_", "u_combiner._5436_",
           "u_combiner._5437_", "u_combiner._5438_", "u_combiner._5439_", "u_combiner._5440_",
-          "u_combiner._5442_", "u_combiner._5443_", "u_combiner.u_stored._4212_", "u_combiner.u_stored._4213_",
-          "u_combiner.u_stored._4214_", "u_combiner.u_stored._4215_", "u_combiner.u_stored.entry0[250]$_DFFE_PN_", "u_combiner.u_stored.entry1[250]$_DFFE_PN_"]
+          "u_combiner._5442_", "u_combiner._5443_", "u_combiner.rebuffer9152", "u_combiner.u_stored._4212_",
+          "u_combiner.u_stored._4213_", "u_combiner.u_stored._4214_", "u_combiner.u_stored._4215_", "u_combiner.u_stored.entry0[250]$_DFFE_PN_",
+          "u_combiner.u_stored.entry1[250]$_DFFE_PN_"]
 reason = "release 1.1 changes the combiner by ECO on release 1.0's layout and keeps its partitions, banks, pins and outline"
 
 [[mode]]                       # function; scan shift and the reset bypass held off

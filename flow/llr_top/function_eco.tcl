@@ -11,7 +11,7 @@ foreach name {FUNCTION_START FUNCTION_START_SDC FUNCTION_EDITS FUNCTION_RESULT F
   }
 }
 set result $::env(RESULTS_DIR)/$::env(FUNCTION_RESULT)
-file delete $result.odb $result.sdc $result.odb.part $result.sdc.part
+file delete $result.odb $result.sdc $result.v $result.odb.part $result.sdc.part
 foreach path [list $::env(RESULTS_DIR)/$::env(FUNCTION_START) $::env(RESULTS_DIR)/$::env(FUNCTION_START_SDC) \
                 $::env(FUNCTION_EDITS)] {
   if {![file readable $path]} {
@@ -117,7 +117,25 @@ proc function_reference {reference} {
       if {$term eq "NULL" || [$term getNet] eq "NULL"} {
         error "function_eco: no net on port $port\[$index\]"
       }
-      return [$term getNet]
+      if {[$term getIoType] ne "INPUT"} {
+        return [$term getNet]
+      }
+
+      # Buffer an input port at its pin, as the flow buffers every input
+      set name [$term getName]
+      if {![dict exists $::input_buffers $name]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "eco_input_[dict size $::input_buffers]"]
+        set net [odb::dbNet_create $block "eco_input_[dict size $::input_buffers]"]
+        [$buffer findITerm A] connect [$term getNet]
+        [$buffer findITerm Y] connect $net
+        set box [$term getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend ::added_cells $buffer
+        dict set ::pin_placed [$buffer getName] 1
+        dict set ::input_buffers $name $net
+      }
+      return [dict get $::input_buffers $name]
     }
     pin {
       lassign $fields kind cell pin index
@@ -148,6 +166,8 @@ proc function_reference {reference} {
 # of the top is, and joins a chain after the register whose clock leaf it
 # takes.
 set added_cells {}
+set input_buffers [dict create]
+set pin_placed [dict create]
 set clock_references [dict create]
 set scan_flops {}
 set removed 0
@@ -269,8 +289,11 @@ utl::info FLW 982 "function_eco: $emptied nets left without pins removed"
 
 # Place each new cell at the middle of the cells it connects to
 # Nets of more than 16 pins (clock leaves, scan enable, reset) say little
-# about place and are left out.
+# about place and are left out. Input buffers stand at their pins.
 foreach inst $added_cells {
+  if {[dict exists $pin_placed [$inst getName]]} {
+    continue
+  }
   set xs {}
   set ys {}
   foreach term [$inst getITerms] {
@@ -398,6 +421,7 @@ if {$mark ne "NULL"} {
   odb::dbProperty_destroy $mark
 }
 file copy -force $::env(RESULTS_DIR)/$::env(FUNCTION_START_SDC) $result.sdc.part
+write_verilog $result.v -remove_cells [find_physical_only_masters]
 write_db $result.odb.part
 file rename -force $result.sdc.part $result.sdc
 file rename -force $result.odb.part $result.odb

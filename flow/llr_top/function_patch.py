@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed top
-
-Compares the netlist synthesized from the changed RTL with the netlist of the
-routed database, both flattened by Yosys into JSON, and writes the edits that
-make the database compute the new functions: new cells and nets, endpoints
-moved to new logic, named nets given a new driver, and the cells left with no
-load. Cells, nets and registers match by name; gates are matched by function,
-so the resizer's buffers, sizes, threshold flavours and pin swaps count as the
-same logic.
-"""
+"""Functional patch of the routed top"""
 
 import argparse
 import fnmatch
@@ -24,8 +15,6 @@ sys.setrecursionlimit(200000)
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 FAMILY = re.compile(r"^([A-Za-z0-9]+?)(x\d+(p\d+)?f?)?_ASAP7_75t_(R|L|SL)$")
 AUTO_NAME = re.compile(r"(^|/)_\d+_$|\$")
-TRANSPARENT = ("BUF", "HB1", "HB2", "HB3", "HB4")
-SYMMETRIC = ("AND", "OR", "NAND", "NOR", "XOR", "XNOR", "MAJ", "MAJI")
 
 
 def family(cell_type):
@@ -33,17 +22,7 @@ def family(cell_type):
     return match.group(1) if match else cell_type
 
 
-def pin_group(cell_family, pin):
-    # Like pins of one group may be swapped by the resizer
-    base = re.sub(r"\d+$", "", cell_family)
-    if base in SYMMETRIC or re.match(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d", cell_family):
-        return "in"
-    return re.sub(r"\d+$", "", pin)
-
-
 class Netlist:
-    """A flattened netlist: drivers and loads of every bit."""
-
     def __init__(self, path, label):
         self.label = label
         module = json.load(open(path))["modules"]["llr_top"]
@@ -96,8 +75,6 @@ class Netlist:
 
 
 class Liberty:
-    """Output functions of the standard cells, from the Liberty files."""
-
     def __init__(self, paths):
         self.functions = {}
         for path in paths:
@@ -187,8 +164,6 @@ def python_expression(text):
 
 
 class Simulation:
-    """Bit-parallel values of every bit for one set of random leaf values."""
-
     def __init__(self, netlist, liberty, width, seed, overrides=None):
         self.netlist = netlist
         self.liberty = liberty
@@ -265,7 +240,9 @@ def main():
     parser.add_argument("--patch", required=True, help="edit list for function_eco.tcl")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_", help="name prefix of new gates and nets")
-    parser.add_argument("--width", type=int, default=768, help="random patterns per simulation")
+    parser.add_argument("--width", type=int, default=24576, help="random patterns per simulation")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random register and port values")
+    parser.add_argument("--verify", action="store_true", help="fail unless the netlists agree and no edit is needed")
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that scan insertion drives, as globs")
     args = parser.parse_args()
 
@@ -325,8 +302,8 @@ def main():
                     matched[name] = driver[1]
                     new.alias[name] = driver[1]
     while True:
-        new_trial = Simulation(new, liberty, args.width, 1)
-        db_trial = Simulation(db, liberty, args.width, 1)
+        new_trial = Simulation(new, liberty, args.width, args.seed)
+        db_trial = Simulation(db, liberty, args.width, args.seed)
 
         def inputs_of(netlist, trial, name):
             cell = netlist.cells[name]
@@ -357,8 +334,8 @@ def main():
     print(f"function_patch: {len(matched)} of {len(numbered_new)} numbered registers and clock gates matched")
 
     # Simulate both netlists on the same random register and port values
-    new_values = Simulation(new, liberty, args.width, 1)
-    db_values = Simulation(db, liberty, args.width, 1)
+    new_values = Simulation(new, liberty, args.width, args.seed)
+    db_values = Simulation(db, liberty, args.width, args.seed)
     full = new_values.mask
 
     def degenerate(value):
@@ -488,6 +465,24 @@ def main():
     def scope(cell_name):
         return cell_name.rsplit("/", 1)[0] + "/" if "/" in cell_name else ""
 
+    # Read an input port through the buffers that the flow put at its pin
+    # Function_eco.tcl buffers a port that has none, since sign-off wants a
+    # buffer between every input port and its logic.
+    def input_reference(port, index):
+        bit = db.ports[(port, index)][1]
+        last = None
+        while True:
+            loads = [load for load in db.loads.get(bit, []) if load[0] == "cell"]
+            if len(loads) != 1 or not family(db.cells[loads[0][1]]["type"]).startswith(("BUF", "HB")):
+                break
+            cell = db.cells[loads[0][1]]
+            bit = [bits[0] for pin, bits in cell["connections"].items()
+                   if cell.get("port_directions", {}).get(pin) == "output"][0]
+            last = bit
+        if last is None or not db.names.get(last):
+            return f"port:{port}:{index}"
+        return "db:" + min(db.names[last], key=lambda name: (name.count("/"), name))
+
     def build(bit, target=None):
         # Return a database net that carries the new netlist's bit
         if isinstance(bit, str):
@@ -502,7 +497,7 @@ def main():
         if target is None:
             reference = None
             if driver[0] == "port":
-                reference = f"port:{driver[1]}:{driver[2]}"
+                reference = input_reference(driver[1], driver[2])
             elif new.is_sequential(driver[1]):
                 reference = f"pin:{new.alias.get(driver[1], driver[1])}:{driver[2]}:{driver[3]}"
             else:
@@ -678,6 +673,9 @@ def main():
         for name in sorted(dead):
             report.write(f"  removed {name} {db.cells[name]['type']}\n")
     print(f"function_patch: {new_cells} cells to add, {len(dead)} to remove, edits in {args.patch}")
+    if args.verify and edits:
+        print(f"function_patch: FAIL, the netlists differ: {len(edits)} edits in {args.patch}")
+        return 1
     if removed:
         print(f"function_patch: FAIL, {len(removed)} registers of the database are not in the new netlist")
         return 1

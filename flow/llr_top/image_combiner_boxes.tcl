@@ -5,38 +5,51 @@ set block [ord::get_db_block]
 set out [open $::env(IMAGE_BOXES) w]
 
 # Read the cells that the functional ECO added
-# IMAGE_NEW names the ECO's edit list; without it no cell counts as new.
+# Those of the edit list IMAGE_NEW that stand in the database count as new.
 set new_cells [dict create]
-if {[info exists ::env(IMAGE_NEW)] && $::env(IMAGE_NEW) ne ""} {
-  set edits [open $::env(IMAGE_NEW)]
-  while {[gets $edits line] >= 0} {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[lindex $fields 0] eq "inst"} {
-      dict set new_cells [lindex $fields 1] 1
-    }
+set edits [open $::env(IMAGE_NEW)]
+while {[gets $edits line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "inst" && [$block findInst [string map {[ \\[ ] \\]} [lindex $fields 1]]] ne "NULL"} {
+    dict set new_cells [lindex $fields 1] 1
   }
-  close $edits
 }
+close $edits
 
-# Frame the combiner's cells with a margin of 5 um
+# Frame the new cells with a margin of 15 um
+# The frame is written to IMAGE_FRAME, and a run on a database without the
+# new cells (release 1.0's) reads it from there, so both pictures show the
+# same square.
 set microns [$block getDbUnitsPerMicron]
-set x0 [set y0 1e12]
-set x1 [set y1 -1e12]
-foreach inst [$block getInsts] {
-  if {![string match u_combiner/* [$inst getName]]} {
-    continue
+if {[dict size $new_cells] == 0} {
+  set frame [open $::env(IMAGE_FRAME)]
+  lassign [gets $frame] x0 y0 x1 y1
+  close $frame
+} else {
+  set x0 [set y0 1e12]
+  set x1 [set y1 -1e12]
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
   }
-  set box [$inst getBBox]
-  set x0 [expr {min($x0, [$box xMin])}]
-  set y0 [expr {min($y0, [$box yMin])}]
-  set x1 [expr {max($x1, [$box xMax])}]
-  set y1 [expr {max($y1, [$box yMax])}]
+  if {$x0 > $x1} {
+    error "image_combiner_boxes: no new cell of the edit list is in $::env(IMAGE_DB)"
+  }
+  set margin [expr {15 * $microns}]
+  set x0 [expr {int($x0 - $margin)}]
+  set y0 [expr {int($y0 - $margin)}]
+  set x1 [expr {int($x1 + $margin)}]
+  set y1 [expr {int($y1 + $margin)}]
+  set frame [open $::env(IMAGE_FRAME) w]
+  puts $frame "$x0 $y0 $x1 $y1"
+  close $frame
 }
-set margin [expr {5 * $microns}]
-set x0 [expr {int($x0 - $margin)}]
-set y0 [expr {int($y0 - $margin)}]
-set x1 [expr {int($x1 + $margin)}]
-set y1 [expr {int($y1 + $margin)}]
 puts $out "frame $x0 $y0 $x1 $y1"
 
 # Write each cell in the frame with its kind
