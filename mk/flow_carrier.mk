@@ -19,6 +19,9 @@ CARRIER_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Stage inputs
+# The flow reads flow.sdc, which sources carrier.tcl and budgets.tcl; func.sdc
+# and shift.sdc serve sign-off and the views only.
+CARRIER_FLOW_CONSTRAINTS = flow.sdc carrier.tcl budgets.tcl
 # A stage reruns when the content of its inputs or of the stage before it
 # changes, never for a date. Each stage reads its own section of config.mk.
 carrier_section = awk -v want='$(1)' 'BEGIN { section = "head" } \
@@ -27,7 +30,7 @@ carrier_section = awk -v want='$(1)' 'BEGIN { section = "head" } \
 CARRIER_SYNTH_INPUTS = $(call carrier_section,head|Synthesis|Constraints); \
 	cat $(CARRIER_ROOT)/flow/common.mk $(sort $(wildcard $(CARRIER_ROOT)/rtl/carrier/*.sv)) \
 	$(CARRIER_ROOT)/rtl/common/llr_clk_gate.sv $(CARRIER_ROOT)/rtl/common/llr_sram_256x64.sv \
-	$(sort $(wildcard $(CARRIER_ROOT)/constraints/llr_carrier/*)); \
+	$(addprefix $(CARRIER_ROOT)/constraints/llr_carrier/,$(CARRIER_FLOW_CONSTRAINTS)); \
 	echo "$(LANES) $(FLOW_DONT_USE) $(FLOW_HOME)"
 CARRIER_FLOORPLAN_INPUTS = cat $(CARRIER_STAMPS)/synth; $(call carrier_section,Floorplan|Timing repair); \
 	cat $(addprefix $(CARRIER_ROOT)/flow/llr_carrier/,pins.tcl macros.tcl pdn.tcl scan_swap.tcl)

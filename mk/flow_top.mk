@@ -36,7 +36,7 @@ TOP_ABSTRACT_INPUTS = cat $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).odb $(TOP_
 	$(wildcard $(TOP_CARRIER_RESULTS)/$(TOP_CARRIER_STAGE).spef) \
 	$(TOP_ROOT)/flow/common.mk $(TOP_FLOW)/abstract_sdc.tcl $(TOP_FLOW)/budget_view.tcl \
 	$(TOP_FLOW)/port_arrival.tcl $(TOP_FLOW)/cts_report.tcl \
-	$(sort $(wildcard $(TOP_ROOT)/constraints/llr_carrier/*)); \
+	$(addprefix $(TOP_ROOT)/constraints/llr_carrier/,func.sdc carrier.tcl budgets.tcl); \
 	echo "$(TOP_CARRIER_STAGE) $(FLOW_HOME)"
 TOP_SYNTH_INPUTS = $(call top_section,head|Synthesis); \
 	cat $(TOP_ROOT)/flow/common.mk $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common/*.sv \
