@@ -26,9 +26,6 @@ lint:
 	verilator --lint-only -Wall --top-module llr_carrier $(RTL_COMMON) $(RTL_CARRIER) $(SIM_MODELS)
 	@echo "lint: llr_top"
 	verilator --lint-only -Wall --top-module llr_top $(RTL_COMMON) $(RTL_CARRIER) $(RTL_TOP) $(SIM_MODELS)
-	@echo "lint: llr_top of release 1.1"
-	$(MAKE) --no-print-directory eco-sources
-	verilator --lint-only -Wall --top-module llr_top $(addprefix $(ECO_SOURCES)/,$(RTL_COMMON) $(RTL_CARRIER) $(RTL_TOP)) $(SIM_MODELS)
 
 .PHONY: help
 help:

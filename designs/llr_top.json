@@ -1,37 +1,37 @@
 {
   "top": "llr_top",
   "files": [
-    "build/eco/src/rtl/carrier/llr_carrier_pkg.sv",
-    "build/eco/src/rtl/common/llr_clk_gate.sv",
-    "build/eco/src/rtl/common/llr_sram_256x64.sv",
-    "build/eco/src/rtl/common/llr_sram_256x256.sv",
-    "build/eco/src/rtl/common/llr_sync.sv",
-    "build/eco/src/rtl/carrier/llr_adder.sv",
-    "build/eco/src/rtl/carrier/llr_carrier.sv",
-    "build/eco/src/rtl/carrier/llr_correlator.sv",
-    "build/eco/src/rtl/carrier/llr_csa_tree.sv",
-    "build/eco/src/rtl/carrier/llr_lane.sv",
-    "build/eco/src/rtl/carrier/llr_leading_zeros.sv",
-    "build/eco/src/rtl/carrier/llr_moments.sv",
-    "build/eco/src/rtl/carrier/llr_multiplier.sv",
-    "build/eco/src/rtl/carrier/llr_read_seq.sv",
-    "build/eco/src/rtl/carrier/llr_root_divider.sv",
-    "build/eco/src/rtl/carrier/llr_solver.sv",
-    "build/eco/src/rtl/carrier/llr_square_rows.sv",
-    "build/eco/src/rtl/carrier/llr_sym_queue.sv",
-    "build/eco/src/rtl/carrier/llr_write_side.sv",
-    "build/eco/src/rtl/top/llr_bank_ctrl.sv",
-    "build/eco/src/rtl/top/llr_combiner.sv",
-    "build/eco/src/rtl/top/llr_drain.sv",
-    "build/eco/src/rtl/top/llr_packer.sv",
-    "build/eco/src/rtl/top/llr_parser.sv",
-    "build/eco/src/rtl/top/llr_pipe.sv",
-    "build/eco/src/rtl/top/llr_port_slice.sv",
-    "build/eco/src/rtl/top/llr_queue.sv",
-    "build/eco/src/rtl/top/llr_reset_pipe.sv",
-    "build/eco/src/rtl/top/llr_skid.sv",
-    "build/eco/src/rtl/top/llr_staging.sv",
-    "build/eco/src/rtl/top/llr_top.sv"
+    "rtl/carrier/llr_carrier_pkg.sv",
+    "rtl/common/llr_clk_gate.sv",
+    "rtl/common/llr_sram_256x64.sv",
+    "rtl/common/llr_sram_256x256.sv",
+    "rtl/common/llr_sync.sv",
+    "rtl/carrier/llr_adder.sv",
+    "rtl/carrier/llr_carrier.sv",
+    "rtl/carrier/llr_correlator.sv",
+    "rtl/carrier/llr_csa_tree.sv",
+    "rtl/carrier/llr_lane.sv",
+    "rtl/carrier/llr_leading_zeros.sv",
+    "rtl/carrier/llr_moments.sv",
+    "rtl/carrier/llr_multiplier.sv",
+    "rtl/carrier/llr_read_seq.sv",
+    "rtl/carrier/llr_root_divider.sv",
+    "rtl/carrier/llr_solver.sv",
+    "rtl/carrier/llr_square_rows.sv",
+    "rtl/carrier/llr_sym_queue.sv",
+    "rtl/carrier/llr_write_side.sv",
+    "rtl/top/llr_bank_ctrl.sv",
+    "rtl/top/llr_combiner.sv",
+    "rtl/top/llr_drain.sv",
+    "rtl/top/llr_packer.sv",
+    "rtl/top/llr_parser.sv",
+    "rtl/top/llr_pipe.sv",
+    "rtl/top/llr_port_slice.sv",
+    "rtl/top/llr_queue.sv",
+    "rtl/top/llr_reset_pipe.sv",
+    "rtl/top/llr_skid.sv",
+    "rtl/top/llr_staging.sv",
+    "rtl/top/llr_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,9 +49,9 @@
   "bench": {
     "top": "llr_top_tb",
     "files": [
-      "build/eco/src/model/llr_model_pkg.sv",
-      "build/eco/src/tb/llr_stimulus_pkg.sv",
-      "build/eco/src/tb/llr_top_tb.sv"
+      "model/llr_model_pkg.sv",
+      "tb/llr_stimulus_pkg.sv",
+      "tb/llr_top_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -71,7 +71,7 @@
     "seconds": 20
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/llr_model_pkg.sv",
+  "model": "model/llr_model_pkg.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x64",

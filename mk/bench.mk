@@ -1,11 +1,11 @@
 # Testbench runs
 
 .PHONY: bench bench-carrier bench-top
-bench: eco-sources
+bench:
 	scripts/run_bench.sh all
 
 bench-carrier:
 	scripts/run_bench.sh carrier
 
-bench-top: eco-sources
+bench-top:
 	scripts/run_bench.sh top

@@ -33,7 +33,7 @@ checks-selftest: check-fourstate-selftest check-scan-selftest check-targets-carr
 .PHONY: check-fourstate check-fourstate-selftest
 check-fourstate:
 	@echo "check-fourstate: RTL of both levels, and their synthesized netlists where they exist"
-	FOURSTATE_CARRIER_NETLIST=$(CHECKS_CARRIER_RESULTS)/1_2_yosys.v FOURSTATE_TOP_NETLIST=$(TOP_FUNCTION_RESULTS)/1_2_yosys.v \
+	FOURSTATE_CARRIER_NETLIST=$(CHECKS_CARRIER_RESULTS)/1_2_yosys.v FOURSTATE_TOP_NETLIST=$(CHECKS_TOP_RESULTS)/1_2_yosys.v \
 		$(CHECKS_ROOT)/scripts/fourstate.sh all
 
 # Seed a copy of the RTL with the reset of llr_valid removed

@@ -2,7 +2,7 @@
 
 CI_OUT = build/ci
 CI_CARRIER_PLACED = build/llr_carrier/results/asap7/llr_carrier/base/3_place.odb
-CI_TOP_SYNTH = build/llr_top/results/asap7/llr_top/function_eco/1_2_yosys.v
+CI_TOP_SYNTH = build/llr_top/results/asap7/llr_top/base/1_2_yosys.v
 
 # Each step records its result; the summary line counts them
 ci_step = mkdir -p $(CI_OUT); \
@@ -21,7 +21,6 @@ CI_LANES = ci-lane-checks ci-lane-function-top ci-lane-carrier ci-lane-top
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@$(call ci_step,eco-sources,$(MAKE) --no-print-directory eco-sources)
 	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_LANES) || true
 	@for lane in $(CI_LANES); do echo "=== ci: log of $$lane"; cat $(CI_OUT)/$$lane.log; done
 	@$(call ci_step,fourstate,FOURSTATE_REQUIRE_NETLIST=1 $(MAKE) --no-print-directory check-fourstate)
@@ -50,7 +49,7 @@ ci-lane-carrier:
 
 ci-lane-top:
 	@{ true; \
-	$(call ci_step,top-synth,$(MAKE) --no-print-directory top-function-synth); \
+	$(call ci_step,top-synth,$(MAKE) --no-print-directory top-synth); \
 	$(call ci_step,signoff-early-top,signoff run signoff/llr_top.toml --early $(CI_TOP_SYNTH) --out $(CI_OUT)/early_top); \
 	} > $(CI_OUT)/$@.log 2>&1
 

@@ -21,7 +21,7 @@ FLAT_LIBS_fast ?= $(call flat_cell_libs,FF) $(FLAT_MACRO_LIBS)
 # The flow extracts one SPEF a level at its single RC corner, and every copy
 # of the partition reads the same one unless FLAT_CARRIER_SPEFS names four.
 FLAT_CARRIER_RESULTS ?= $(FLAT_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base
-FLAT_TOP_RESULTS ?= $(FLAT_ROOT)/build/llr_top/results/asap7/llr_top/function_eco
+FLAT_TOP_RESULTS ?= $(FLAT_ROOT)/build/llr_top/results/asap7/llr_top/base
 FLAT_CARRIER_NETLIST ?= $(FLAT_CARRIER_RESULTS)/6_final.v
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_CARRIER_SPEFS ?= $(FLAT_CARRIER_RESULTS)/6_final.spef
@@ -60,7 +60,7 @@ FLAT_FINAL_ENV = FLAT_CARRIER_NETLIST=$(FLAT_CARRIER_V) FLAT_TOP_NETLIST=$(FLAT_
 # Their reports say DEVELOPMENT RUN and never PASS.
 FLAT_PLACED = $(FLAT_OUT)/placed
 FLAT_PLACED_CARRIER_DB ?= $(FLAT_CARRIER_RESULTS)/3_place.odb
-FLAT_PLACED_TOP_DB ?= $(FLAT_ROOT)/build/llr_top/results/asap7/llr_top/base/3_place.odb
+FLAT_PLACED_TOP_DB ?= $(FLAT_TOP_RESULTS)/3_place.odb
 
 $(FLAT_PLACED)/llr_carrier.spef: $(wildcard $(FLAT_PLACED_CARRIER_DB))
 	@mkdir -p $(@D)

@@ -3,7 +3,7 @@
 SIGNOFF_OUT = build/signoff
 SIGNOFF_RESULTS = $(SIGNOFF_OUT)/results
 SIGNOFF_CARRIER_FINAL = build/llr_carrier/results/asap7/llr_carrier/base/6_final.odb
-SIGNOFF_TOP_FINAL = build/llr_top/results/asap7/llr_top/function_eco/6_final.odb
+SIGNOFF_TOP_FINAL = build/llr_top/results/asap7/llr_top/base/6_final.odb
 
 # Each step records its result, and the summary fails if any step failed
 signoff_step = @mkdir -p $(SIGNOFF_OUT); \
@@ -26,7 +26,6 @@ signoff: signoff-layout
 signoff-layout:
 	$(MAKE) --no-print-directory carrier-final
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory top-function-eco
 
 # SIGNOFF_RUN_ARGS=--record writes each level's figures to runs/signoff.csv
 # instead of comparing them, after a change that moves them.
@@ -41,10 +40,9 @@ signoff-checks:
 	$(call signoff_step,targets-top,$(MAKE) --no-print-directory check-targets-top CHECKS_TOP_DB=$(SIGNOFF_TOP_FINAL))
 	$(call signoff_step,channels,$(MAKE) --no-print-directory check-channels TOP_CHECK_DB=$(SIGNOFF_TOP_FINAL))
 	$(call signoff_step,pin-tracks,$(MAKE) --no-print-directory check-pin-tracks TOP_CHECK_DB=$(SIGNOFF_TOP_FINAL))
-	$(call signoff_step,vt,$(MAKE) --no-print-directory check-vt CHECKS_TOP_RESULTS=$(TOP_FUNCTION_RESULTS))
+	$(call signoff_step,vt,$(MAKE) --no-print-directory check-vt)
 	$(call signoff_step,scan,SCAN_REQUIRE_TOP=1 $(MAKE) --no-print-directory check-scan \
-		CHECKS_CARRIER_DB=$(SIGNOFF_CARRIER_FINAL) CHECKS_TOP_DB=$(SIGNOFF_TOP_FINAL) \
-		CHECKS_TOP_REPORTS=$(TOP_FUNCTION_REPORTS))
+		CHECKS_CARRIER_DB=$(SIGNOFF_CARRIER_FINAL) CHECKS_TOP_DB=$(SIGNOFF_TOP_FINAL))
 	$(call signoff_step,fourstate,FOURSTATE_REQUIRE_NETLIST=1 $(MAKE) --no-print-directory check-fourstate)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 

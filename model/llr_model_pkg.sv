@@ -505,4 +505,43 @@ package llr_model_pkg;
     return result;
   endfunction
 
+  // Stored streams
+
+  localparam int STORED_WAIT = 4096;
+
+  // Pair the data beats of a retransmission window with the stored beats of its stream, given the
+  // tlast of each stored beat that matches the window, in the order sent. A data beat gets -1 once the
+  // stream has ended, at an early tlast or at the beat that found no stored beat left.
+  class llr_stream_match;
+    int stored [$];
+    int timeout_beat;
+    int ended_at;
+    int spare_from;
+
+    function new(int beats, bit last [$]);
+      int next = 0;
+      bit ended = 0;
+      timeout_beat = -1;
+      ended_at = -1;
+      for (int beat = 0; beat < beats; beat++) begin
+        if (ended) begin
+          stored.push_back(-1);
+        end else if (next < last.size()) begin
+          stored.push_back(next);
+          if (last[next] && beat != beats - 1) begin
+            ended = 1;
+            ended_at = beat + 1;
+          end
+          next++;
+        end else begin
+          stored.push_back(-1);
+          timeout_beat = beat;
+          ended = 1;
+          ended_at = beat;
+        end
+      end
+      spare_from = next;
+    endfunction
+  endclass
+
 endpackage

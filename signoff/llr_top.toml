@@ -6,41 +6,16 @@ patience = 4                   # four partitions and the top, read flat by the d
 [vars]
 top_work = "build/llr_top"
 
-# Release 1.1 is a functional ECO on release 1.0's final top (make
-# top-function-eco), so the layout is the ECO's and the netlist that equiv
-# proves it against is that of release 1.1's RTL.
 [files]
-synth = "$top_work/results/asap7/llr_top/function_eco/1_2_yosys.v"
-odb = "$top_work/results/asap7/llr_top/function_eco/6_final.odb"
-gds = "$top_work/results/asap7/llr_top/function_eco/6_final.gds"
-
-[frozen]
-start = "$top_work/results/asap7/llr_top/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# Cells that the ECO removed: the logic of pop, of the enables of the sum
-# registers and of the marked entry bits that release 1.1 replaced, and the
-# two marked entry flops, which stay in place under the names of their new
-# flop kind. The list is the function-patch stage's own (edits.txt).
-except = [
-          "u_combiner._2723_", "u_combiner._2738_", "u_combiner._2739_", "u_combiner._2740_",
-          "u_combiner._2742_", "u_combiner._5389_", "u_combiner._5391_", "u_combiner._5393_",
-          "u_combiner._5394_", "u_combiner._5396_", "u_combiner._5397_", "u_combiner._5399_",
-          "u_combiner._5400_", "u_combiner._5402_", "u_combiner._5403_", "u_combiner._5405_",
-          "u_combiner._5406_", "u_combiner._5408_", "u_combiner._5409_", "u_combiner._5413_",
-          "u_combiner._5414_", "u_combiner._5416_", "u_combiner._5417_", "u_combiner._5418_",
-          "u_combiner._5420_", "u_combiner._5421_", "u_combiner._5423_", "u_combiner._5424_",
-          "u_combiner._5426_", "u_combiner._5427_", "u_combiner._5428_", "u_combiner._5436_",
-          "u_combiner._5437_", "u_combiner._5438_", "u_combiner._5439_", "u_combiner._5440_",
-          "u_combiner._5442_", "u_combiner._5443_", "u_combiner.rebuffer9152", "u_combiner.u_stored._4212_",
-          "u_combiner.u_stored._4213_", "u_combiner.u_stored._4214_", "u_combiner.u_stored._4215_", "u_combiner.u_stored.entry0[250]$_DFFE_PN_",
-          "u_combiner.u_stored.entry1[250]$_DFFE_PN_"]
-reason = "release 1.1 changes the combiner by ECO on release 1.0's layout and keeps its partitions, banks, pins and outline"
+synth = "$top_work/results/asap7/llr_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/llr_top/base/6_final.odb"
+gds = "$top_work/results/asap7/llr_top/base/6_final.gds"
 
 [[mode]]                       # function; scan shift and the reset bypass held off
 name = "func"
 sdc = ["constraints/llr_top/func.sdc"]
 
-[[mode]]                       # scan shift at 100 MHz
+[[mode]]                       # scan shift at 100 MHz; the reset bypass held on, scan_en free and timed
 name = "shift"
 sdc = ["constraints/llr_top/shift.sdc"]
 
@@ -122,39 +97,31 @@ names = [
          "harq_in_tdata[252]", "harq_in_tdata[253]", "harq_in_tdata[254]", "harq_in_tdata[255]"]
 reason = "a stored beat holds 48 soft bits in bits 239:0, so bits 255:240 are not read"
 
-# Planted faults of the bank swap and the combiner. The bench builds from
-# build/eco/src, so each entry writes it again with the eco/ patches on top.
+# Planted faults of the bank swap and the combiner
 [[fault]]
 patch = "tests/cases/faults/grant_without_request.patch"
-build = "make eco-sources"
 fails = "bench:run/test=protocol"
 
-[[fault]]                      # a further eco/ patch, since eco/rtl.patch changes these lines
+[[fault]]
 patch = "tests/cases/faults/harq_in_ready_stuck.patch"
-build = "make eco-sources"
 fails = "bench:run/test=protocol"
 
 [[fault]]                      # bench bound one below the 5 stored beats that the top holds
 patch = "tests/cases/faults/stored_bound_four.patch"
-build = "make eco-sources"
 fails = "bench:run/test=protocol"
 
 [[fault]]
 patch = "tests/cases/faults/drain_descending.patch"
-build = "make eco-sources"
 fails = "bench:run/test=protocol"
 
 [[fault]]
 patch = "tests/cases/faults/stored_match_carrier.patch"
-build = "make eco-sources"
 fails = "bench:run/test=protocol"
 
 [[fault]]                      # test=protocol passes, since the bench cannot see cfg_grant
 patch = "tests/cases/faults/swap_ignores_grant.patch"
-build = "make eco-sources"
 fails = "bench:run/test=stall"
 
 [[fault]]                      # test=protocol passes, since the bench cannot see cfg_grant
 patch = "tests/cases/faults/slot_at_first_beat.patch"
-build = "make eco-sources"
 fails = "bench:run/test=stall"

@@ -25,6 +25,29 @@ package llr_stimulus_pkg;
     bit balanced;
   } window_kind_t;
 
+  // Stored streams that break the rules
+  localparam int STREAM_KEEP = 0;
+  localparam int STREAM_LOSE = 1;
+  localparam int STREAM_STOP = 2;
+  localparam int STREAM_SHORT = 3;
+  localparam int STREAM_TRAIL = 4;
+  localparam int STREAM_EXTRA = 5;
+  localparam int STREAM_REPEAT = 6;
+  localparam int STREAM_PAUSE = 7;
+  localparam int STREAM_STRAY = 8;
+
+  typedef struct packed {
+    int kind;
+    int position;
+  } stream_fault_t;
+
+  function automatic stream_fault_t stream_fault(int kind, int position = 0);
+    stream_fault_t fault;
+    fault.kind = kind;
+    fault.position = position;
+    return fault;
+  endfunction
+
   // Pseudo-random numbers, xorshift64*, the same in every simulator
   class llr_random;
     longint unsigned state;

@@ -46,7 +46,8 @@ module llr_parser (
     .in_data   ({west_tag, west_code, west_q, west_i}),
     .out_valid (head_valid),
     .out_ready (head_ready),
-    .out_data  ({head_tag, head_code, head_q, head_i})
+    .out_data  ({head_tag, head_code, head_q, head_i}),
+    .mark      (1'b0)
   );
 
   // Copy the partition's ready

@@ -1,7 +1,8 @@
 // Skid buffer
 
 module llr_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH    = 8,
+  parameter int MARK_BIT = -1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,11 +11,15 @@ module llr_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  input  logic             mark
 );
 
   // Keep one read select per 16 bits so that the output mux needs no buffer tree.
   localparam int COPIES = (WIDTH + 15) / 16;
+
+  // A negative MARK_BIT leaves mark unused
+  localparam int MARK_INDEX = (MARK_BIT >= 0) ? MARK_BIT : 0;
 
   logic             take;
   logic             give;
@@ -55,6 +60,12 @@ module llr_skid #(
     end
     if (!filled[1]) begin
       entry1 <= in_data;
+    end
+
+    // Set the marked bit of both entries, held or free
+    if (MARK_BIT >= 0 && mark) begin
+      entry0[MARK_INDEX] <= 1'b1;
+      entry1[MARK_INDEX] <= 1'b1;
     end
   end
 

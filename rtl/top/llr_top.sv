@@ -28,11 +28,11 @@ module llr_top (
 
   input  logic         harq_in_tvalid,
   output logic         harq_in_tready,
-  // Stored bits 255:240 and tlast carry nothing, since the header beat gives the window length.
+  // Stored bits 255:240 carry nothing
   // verilator lint_off UNUSEDSIGNAL
   input  logic [255:0] harq_in_tdata,
-  input  logic         harq_in_tlast,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic         harq_in_tlast,
   input  logic [10:0]  harq_in_tuser,
   output logic         harq_out_tvalid,
   input  logic         harq_out_tready,
@@ -524,6 +524,7 @@ module llr_top (
     .harq_in_tvalid  (harq_in_tvalid),
     .harq_in_tready  (harq_in_tready),
     .harq_in_tdata   (harq_in_tdata[239:0]),
+    .harq_in_tlast   (harq_in_tlast),
     .harq_in_tuser   (harq_in_tuser),
     .harq_out_tvalid (harq_out_tvalid),
     .harq_out_tready (harq_out_tready),

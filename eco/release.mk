@@ -1,3 +1,8 @@
+# Make rules of the functional ECO of release 1.1 on release 1.0's layout
+# These rules are not part of the build or of CI: release 1.1 is laid out
+# from its own RTL by the flow in mk/. They run at commit 6104c9f, where mk/
+# included them as mk/release.mk and rtl/ held release 1.0's RTL.
+
 # Sources of release 1.1
 
 # The RTL, bench and model of release 1.0 stay as they are, so that make
