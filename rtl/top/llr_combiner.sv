@@ -86,9 +86,11 @@ module llr_combiner (
   assign pop          = sum_free & (head_valid & ~retx_word | combine | retx_word & missing);
   assign stored_ready = sum_free & combine | discard;
 
-  // End the stream at an early tlast, or after a wait with harq_out empty
+  // End the stream at an early tlast, or after a wait in which harq_out is
+  // empty and no stored beat is held. Every stored beat taken, of any window,
+  // restarts the wait.
   assign ended_early  = sum_free & combine & stored_last & ~head_last;
-  assign waiting      = retx_word & ~missing & ~(stored_valid & match) & ~sum_valid & ~harq_out_tvalid;
+  assign waiting      = retx_word & ~missing & ~stored_valid & ~sum_valid & ~harq_out_tvalid;
   assign timed_out    = waiting & (wait_count == 12'(WAIT_LIMIT - 1));
   assign missing_next = missing & ~(pop & head_last) | ended_early | timed_out;
 
