@@ -152,7 +152,7 @@ flat-timing-selftest: $(FLAT_CASE_INPUTS)
 	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/no_shift_budget.out,slow shift: budgets: FAIL .*sets no shift_budget,\
 		$(call flat_shift_case,no_shift_budget,FLAT_BUDGETS=$(FLAT_CASES)/no_shift_budget.tcl))
 	@echo "flat-timing-selftest: scan shift mode under the function SDC"
-	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/shift_func_sdc.out,slow shift: mode: FAIL .scan_en 0. test_mode 0,\
+	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/shift_func_sdc.out,slow shift: mode: FAIL scan_en 0 where X is needed. test_mode 0 where 1 is needed,\
 		$(call flat_shift_case,shift_func_sdc,FLAT_SDC=$(flat_sdc_func)))
 	@echo "flat-timing-selftest: scan shift mode with 10 ns of clock uncertainty"
 	$(call checks_expect_failure,flat-timing-selftest,$(FLAT_CASE_OUT)/shift_tight_clock.out,slow shift: setup all: FAIL,\

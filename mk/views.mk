@@ -62,7 +62,7 @@ views_no_hold_llr_top = rst_n
 views_period_func = $(TOP_PERIOD_PS)
 views_period_shift = 10000
 views_case_analysis_func = scan_en 0 test_mode 0
-views_case_analysis_shift = scan_en 1 test_mode 1
+views_case_analysis_shift = test_mode 1
 
 # Run a script in a level's flow environment
 # Arguments: level, script, log name, settings. The settings go on make's

@@ -321,38 +321,21 @@ if {$clock eq ""} {
 set period [get_property $clock period]
 
 # Check that the SDC sets the mode
-# Function mode holds scan_en and test_mode at 0, scan shift at 1. In scan
-# shift the flat SDC may hold every scan flop's SE pin at 1 instead of
-# scan_en, so that the clock gates stay timed.
-set expected [dict get {func 0 shift 1} $mode]
+# Function mode holds scan_en and test_mode at 0. Scan shift holds test_mode
+# at 1 and leaves scan_en free, so that the scan enable tree is timed.
+set expected [dict get {func {scan_en 0 test_mode 0} shift {scan_en X test_mode 1}} $mode]
 set wrong {}
-foreach port {scan_en test_mode} {
+foreach {port want} $expected {
     set pin [sta::find_pin $port]
     set value [expr {$pin eq "NULL" ? "not a port" : [sta::pin_sim_logic_value $pin]}]
-    if {$value ne $expected} {
-        lappend wrong "$port $value"
-    }
-}
-set held_flops ""
-if {$mode eq "shift" && [lsearch -glob $wrong "scan_en *"] >= 0} {
-    set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-    set loose 0
-    foreach pin $scan_enables {
-        if {[sta::pin_sim_logic_value $pin] ne "1"} {
-            incr loose
-        }
-    }
-    if {[llength $scan_enables] > 0 && $loose == 0} {
-        set wrong [lsearch -all -inline -not -glob $wrong "scan_en *"]
-        set held_flops ", scan_en free with the SE pins of all [llength $scan_enables] scan flops at 1"
-    } else {
-        lappend wrong "$loose of [llength $scan_enables] scan flop SE pins not at 1"
+    if {$value ne $want} {
+        lappend wrong "$port $value where $want is needed"
     }
 }
 if {[llength $wrong]} {
-    stop mode "[join $wrong {, }] under $sdc_file, where $mode mode needs $expected"
+    stop mode "[join $wrong {, }] under $sdc_file in $mode mode (X: free)"
 }
-result mode 1 "scan_en and test_mode at $expected$held_flops, period [ps $period]"
+result mode 1 "[join [lmap {port want} $expected {string cat $port " " $want}] {, }] (X: free), period [ps $period]"
 
 # Check the annotation
 # A driver without parasitics counts only if its net has a load, because the

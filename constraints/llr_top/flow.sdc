@@ -9,9 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the window buffer banks further because fakeram7_256x256 has only a typical view.
+# Derate the window buffer banks' delays and checks further because
+# fakeram7_256x256 has only a typical view.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_256x256]
 
 # Port groups
 set west_inputs [get_ports -filter "direction == input" sym*]

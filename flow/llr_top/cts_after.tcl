@@ -238,12 +238,15 @@ source $::env(TOP_FLOW_SDC)
 
 # Time the rest of the flow in function mode with scan_en free
 # The flow's SDC leaves scan_en and test_mode free so that shift paths get
-# hold repair. At 889 ps the scan enable tree to 6,800 flops then missed setup
-# by 1.4 ns and the repair ran out of buffers (RSZ-0060), and the reset bypass
-# behind test_mode missed by 42 ps. Both exist only in scan modes, where the
-# clock runs at 10 ns and sign-off times them. Hold on scan_en stays checked.
+# hold repair. At 889 ps the scan enable tree to 6,800 flops missed setup by
+# 1.4 ns and the repair ran out of buffers (RSZ-0060), and the reset bypass
+# behind test_mode missed by 42 ps. Both act only in scan modes, where the
+# clock runs at 10 ns: test_mode is held at 0 here, and paths from scan_en get
+# eleven functional periods of setup with their hold check at the launch
+# edge, as at the partition. Sign-off times both in its shift mode.
 set_case_analysis 0 [get_ports test_mode]
-set_false_path -setup -from [get_ports scan_en]
+set_multicycle_path -setup 11 -from [get_ports scan_en]
+set_multicycle_path -hold 10 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 llr_clock_report cts

@@ -75,10 +75,12 @@ source $::env(ECO_SDC)
 
 # Time the function mode with scan_en free, as the top's tree stage does
 # scan_en and test_mode act only in scan modes at 10 ns, where sign-off times
-# them. Hold on scan_en stays checked.
+# them: test_mode is held at 0, and paths from scan_en get eleven functional
+# periods of setup with their hold check at the launch edge.
 if {$::env(ECO_FUNCTION_MODE)} {
   set_case_analysis 0 [get_ports test_mode]
-  set_false_path -setup -from [get_ports scan_en]
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
 }
 
 # Check removal from the asynchronous reset as the scan shift mode does
