@@ -26,7 +26,10 @@ Period                        889 ps               10 ns
 Setup uncertainty             27 ps                27 ps
 Hold uncertainty              8 ps                 8 ps
 On-chip variation             5% early and late    5% early and late
-Typical-only SRAM views       10% derate           10% derate
+Typical-only SRAM views       10% on delays and    10% on delays and
+                              setup checks         setup checks
+``scan_en``                   held at 0            free, timed from its port
+``test_mode``                 held at 0            held at 1
 Setup corner                  SS, 0.63 V, 100 C    SS
 Hold corners                  SS and FF            SS and FF
 ============================  ===================  ===========================
@@ -114,11 +117,14 @@ The flow's SDC leaves ``scan_en`` and ``test_mode`` free so that shift paths
 get hold repair. The top's chains keep the registers of each clock net
 together, because a hop between a gated and a free register shares little of
 its clock path and needs hold repair, and that repair may use the delay cells
-HB1xp67 to HB4xp67, which the shared cell list otherwise bars. From the tree on, the flow holds ``test_mode`` at 0 and drops
-setup checks from ``scan_en``: at 889 ps the scan enable tree to 6,800
-registers missed setup, by 1.4 ns in an early build of which no run record
-keeps the report, and the repair ran out of buffers. Both exist
-only in scan modes at 10 ns, where sign-off times them.
+HB1xp67 to HB4xp67, which the shared cell list otherwise bars. From the tree
+on, the flow holds ``test_mode`` at 0 and gives paths from ``scan_en`` eleven
+functional periods of setup, with their hold check at the launch edge, as the
+partition's flow SDC does. At 889 ps the scan enable tree to 6,800 registers
+missed setup by 1.4 ns, and the repair ran out of buffers. Both signals act
+only in scan modes at 10 ns. The shift mode of sign-off and of flat timing
+holds ``test_mode`` at 1 and leaves ``scan_en`` free, so the scan enable tree
+is timed from its port to every scan flop and clock gate, setup and hold.
 
 Partition clock tree
 --------------------
