@@ -30,7 +30,8 @@ Port                   Width  Dir   Meaning
 =====================  =====  ====  ============================================
 ``harq_in_tvalid``     1      in    stored soft-bit beat offered
 ``harq_in_tready``     1      out   beat taken; a register output
-``harq_in_tdata``      256    in    48 stored soft bits in bits 239:0
+``harq_in_tdata``      256    in    48 stored soft bits in bits 239:0; bits
+                                    255:240 are ignored
 ``harq_in_tlast``      1      in    last stored beat of a window
 ``harq_in_tuser``      11     in    see `Stored beats`_
 ``harq_out_tvalid``    1      out   beat offered; a register output
@@ -122,7 +123,8 @@ The outcome of each case is fixed. The error flag of a window travels to
 ==================================  ================================================
 Case                                Outcome
 ==================================  ================================================
-code position at or above K         symbol dropped; the open window is in error
+code position at or above K         symbol dropped; the open window, if any, is
+                                    in error
 K = 0                               every data symbol dropped; no window is formed
 data before the first TTI start     dropped
 symbol 32w + 1 or later of a code   symbol dropped, the code's count still
@@ -145,15 +147,19 @@ beats, or a beat repeated           rest are taken and discarded
 
 A lost symbol cannot be seen at the input, since the interface carries no
 symbol number. The code then runs one symbol late until the next TTI start,
-and the last window of that TTI is dropped as a short window. Window and TTI
-numbers in ``harq_out_tuser`` let the HARQ controller see which window is
-missing.
+and each window in which another code then leads it by more than the contract
+allows is in error. The last window of that TTI is dropped as a short window.
+Window and TTI numbers in ``harq_out_tuser`` let the HARQ controller see which
+window is missing.
 
 Output beats
 ------------
 
 Every window leaves ``harq_out`` as one header beat followed by 4K data beats.
-The last data beat has ``harq_out_tlast`` set; the header has it clear.
+The last data beat has ``harq_out_tlast`` set; the header has it clear. Each
+data beat of a new-data window, and each data beat after its window's stored
+stream has ended, is offered in the cycle after the previous beat of its
+window is taken.
 
 ============  =======  ===========================================================
 Field         Bits     Meaning
@@ -215,11 +221,12 @@ Stored beats are matched in order against the data beats of the
 retransmission window being combined, by order alone, since a stored beat
 carries no word number. A stored beat whose carrier, window or TTI number
 differs from that window is taken and discarded, and it does not count toward
-the window's 4K stored beats. A stored beat that
-arrives while no retransmission window is combined (the top is idle, or a
-header or a new-data window drains) waits until the next retransmission
-window, where it is compared in the same way. The top holds at most two such
-beats, and ``harq_in_tready`` stays low after that.
+the window's 4K stored beats. A stored beat that arrives while no
+retransmission window is combined (the top is idle, or a new-data window
+drains; a retransmission window is combined once its header is offered on
+``harq_out``) waits until the next retransmission window, where it is
+compared in the same way. The top holds at most two such beats, and
+``harq_in_tready`` stays low after that.
 
 Stored streams that break the rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,8 +365,8 @@ Symbols and configuration beats share one queue of 16 entries, so a
 configuration beat takes effect in order with the symbols around it. The top
 may send a beat in any cycle in which its registered copy of ``sym_ready`` is
 high. The threshold of 8 free entries covers a round trip of up to three
-register stages each way plus the queue's own register, which is the worst of
-the four partition positions.
+register stages each way on the top's side of the partition's ports plus the
+queue's own register, which is the worst of the four partition positions.
 
 The partition raises ``llr_request`` when a window has closed and waits for
 its second read pass. The top answers with a one-cycle ``cfg_grant`` when the

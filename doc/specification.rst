@@ -94,7 +94,7 @@ infinity and isqrt the floor of the square root:
    m4  = (S4 * W[K]) >> 23                 mean of r*r
    D   = ((m2 * m2) >> 23) - m4            2 M2^2 - M4, in units of 2^24
    D   = 0 where D < 0
-   V   = (D * 105868) >> 16                D * 21/13
+   V   = (D * 105868) >> 16                about D * 21/13
    S   = isqrt(V << 8) << 8                signal power
    A16 = isqrt((S * 6242) >> 10)           16 * sqrt(S / 42)
 
@@ -181,10 +181,11 @@ Each term gives one LLR:
    LLR = sign(P) * min(m, clip)
 
 clip is 0 for a window in error, so all its LLRs are 0. A window whose blind
-amplitude is 0 (all-zero input, pure noise in about a third of windows, or a
-negative radicand) has A' = 0 and so LLRs of 0. In real units each LLR is
-scale/16 x (d1 - d0) / (2 var) over the squared distances d0 and d1 to the
-nearest levels with the bit at 0 and 1.
+amplitude is 0 has A' = 0 and so LLRs of 0, with no error flag. This happens
+for all-zero input, for pure noise in a third to a half of windows, for a
+negative radicand, or for a mean symbol power below about 11,000 LSB^2 (A
+under 16 LSB). In real units each LLR is scale/16 x (d1 - d0) / (2 var) over
+the squared distances d0 and d1 to the nearest levels with the bit at 0 and 1.
 
 HARQ combining
 --------------
