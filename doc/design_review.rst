@@ -157,8 +157,9 @@ with a failing case. The last row came from the stored-stream protocol model
        while the text counted only cycles in which no beat had arrived.
      - medium
      - the text ends the stream in the 4,096th cycle and calls a beat taken
-       in it too late; a controller that keeps the rule offers each owed
-       beat within 4,000 cycles.
+       in it too late; a controller that keeps its 4,000-cycle limit
+       (:doc:`interface`, "Stored beats") offers each owed beat before the
+       wait runs out.
      - ``test=tags`` (cases silent and stray end 4,096 to 4,101 cycles after
        ``harq_out_tvalid`` falls, case pause keeps a beat at 3,990); the
        boundary cycle itself only in the review's simulation

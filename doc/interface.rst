@@ -196,9 +196,9 @@ For a retransmission window, the HARQ controller answers the window's header
 beat with exactly 4K stored beats, in the order of the data beats, each tagged
 with the window's carrier, window and TTI numbers. The last of them has
 ``harq_in_tlast`` set and the others have it clear. The controller may send
-them at any pace, except that once ``harq_out_tvalid`` is low, so that every
-beat offered on ``harq_out`` has been taken, the next stored beat that it owes
-must be offered within 4,000 cycles. It must accept every beat on
+them at any pace, except that the next stored beat that it owes must be
+offered within 4,000 cycles of the later of ``harq_out_tvalid`` falling and
+its previous stored beat being taken. It must accept every beat on
 ``harq_out``, header or data, without waiting for anything on ``harq_in``,
 because the top takes only a few stored beats ahead of their combined beats.
 It sends no stored beat that no header asked for, and it needs no knowledge of
@@ -243,10 +243,10 @@ come:
   is taken and discarded.
 * A stream that stops without ``tlast`` is ended in the same way. A data beat
   that waits for its stored beat ends the stream in the 4,096th consecutive
-  cycle in which ``harq_out_tvalid`` is low and the top holds no stored beat
-  of the window. A stored beat taken on ``harq_in`` in that cycle is too late
-  and is discarded. That data beat and each later one of the window are
-  combined with 0 and carry the error flag.
+  cycle in which ``harq_out_tvalid`` is low and the top holds no stored beat.
+  A stored beat taken on ``harq_in`` in that cycle is too late and is
+  discarded. That data beat and each later one of the window are combined
+  with 0 and carry the error flag.
 * In a stream longer than 4K beats, the first 4K beats are combined in order
   with the window's data beats. The rest carry the window's tags but are
   left over once the window has left, so they are taken and discarded as

@@ -147,9 +147,10 @@ The 4,096-cycle wait is a rule with no count in it. It can fire while the
 head word is a retransmission word that waits for its stored beat,
 ``missing`` is clear, ``harq_out`` is empty, no stored beat of the window is
 held and the controller owes no stored beat. The last condition stands for
-the controller's limit of 4,000 cycles for each beat that it owes, which
-ends before the wait can. While ``harq_out`` is full the controller may hold
-its beats back, and the wait does not count.
+the controller's limit of 4,000 cycles in :doc:`interface`, which ends before
+the wait can, because every stored beat taken restarts the wait. While
+``harq_out`` is full the controller may hold its beats back, and the wait does
+not count.
 
 The controller loses or repeats the next beat that it owes, at most twice per
 window. A stream that stops is a stream that has lost its last beats.
@@ -642,11 +643,11 @@ What the models leave out
   stored-beat buffer, the cycle in which the mark reaches a free entry, and
   the margin of 96 cycles between the controller's limit and the wait. The
   bench cases check these at the ports.
+* The restart of the wait by a stored beat of another window. The model may
+  let the wait run out before such a beat is discarded.
 * Streams that break more than twice in one window, windows of more than
   three words, stored beats with the error bit, stored beats that no header
-  asked for, and long runs of left-over beats. A controller that sends
-  thousands of extra beats can hold off a later window's own beats past the
-  wait, and the model does not reach that case.
+  asked for, and long runs of left-over beats.
 * Reuse of a held stored beat's tags, which the model forbids outside run 7
   (see `Findings`_).
 * Fairness and latency. Liveness shows that quiescence can be reached from
