@@ -84,16 +84,10 @@ Planted faults
 --------------
 
 The checks of the top bench are tried on planted faults. Each fault is a
-patch in ``tests/cases/faults/`` with an entry in ``signoff/llr_top.toml``,
-and sign-off plants it in a copy of the project and its build folder and
-requires the named run to fail (``signoff run signoff/llr_top.toml --only
-faults``). The bench builds from ``build/eco/src``, so every entry runs
-``make eco-sources`` after the patch. That copies ``rtl/``, ``tb/`` and
-``model/`` and applies the patches in ``eco/`` on top with no fuzz, so a
-fault in ``rtl/`` or ``tb/`` must leave their context lines as they are. The
-fault on ``harq_in_tready`` lies in lines that ``eco/rtl.patch`` changes, so
-its patch adds a further patch to ``eco/``, named to sort after
-``eco/rtl.patch``, which applies to the release 1.1 combiner.
+patch to ``rtl/`` or ``tb/`` in ``tests/cases/faults/`` with an entry in
+``signoff/llr_top.toml``, and sign-off plants it in a copy of the project and
+its build folder and requires the named run to fail (``signoff run
+signoff/llr_top.toml --only faults``).
 
 ========================  ==============================================  ========  ==========================================
 Patch                     Fault                                           Run       First error of the run
@@ -344,6 +338,31 @@ caught (96.7%; control 19 of 20), with ``llr_write_side.sv:240`` and
 ``llr_read_seq.sv:354`` as its survivors, and the partition's draw 29 of 30
 caught and one proved equivalent (96.7%; control 18 of 20).
 
+On release 1.1 (``signoff run signoff/llr_top.toml --only
+lock,design,bench,coverage,mutants``), the top's draw has 29 of 30 caught
+(96.7%; control 19 of 20, 95%), with the same two survivors. Four mutants
+fall in ``llr_combiner.sv`` and ``llr_skid.sv``, and all are caught. The stop
+of the wait counter (``timed_out`` stuck at 0) is caught by ``test=tags``. Coverage is 98.4% of lines and 98.2% of branches,
+and no line or branch of ``llr_combiner.sv`` or ``llr_skid.sv`` is left
+uncovered. A second draw (``--seed 2``) had 26 of 30 caught (control 18 of
+20). Its two top-level mutants in the combiner and the skid buffers were
+caught, and its six survivors lie in the partition's RTL (``llr_adder.sv``,
+``llr_root_divider.sv``, ``llr_leading_zeros.sv``, ``llr_correlator.sv`` and
+twice ``llr_write_side.sv``). They have not been analysed yet.
+
+Survivor proofs
+---------------
+
+``make survivor-proofs`` proves each survivor of the top's draw equal to the
+design at the ports of its module. It builds the mutated module from a patch
+in ``tests/cases/survivors/``, puts it beside the unchanged module in a miter
+and runs SymbiYosys. Both copies start from zeros, as in sign-off's own
+mutant proofs, and every input is free in every cycle, ``rst_n`` included, so
+a reset can arrive in any reachable state. A port is compared in every cycle,
+except the memory address, which is compared only in the cycles in which it
+reaches a macro (a write for ``write_address``, a read for ``read_address``).
+
+=========================  =========================  ===============================
 Mutant                     Proof                      Control, which must fail
 =========================  =========================  ===============================
 ``llr_write_side.sv:240``  ``smtbmc`` with z3,        K keeps its value through reset
@@ -379,33 +398,7 @@ found no difference at any port over the 12 bench runs, 20 reset runs and
 without the protocol, stray grants, and ``test_mode`` and ``scan_en``
 toggling), while the mutated registers differed in up to 1,099,081 cycles.
 It is not repeated by any target.
-=======
-On the release 1.1 sources (``signoff run signoff/llr_top.toml --only
-lock,design,bench,coverage,mutants`` with the patches in ``eco/``), the top's
-draw has 29 of 30 caught (96.7%; control 19 of 20, 95%), with the same two
-survivors. Four mutants fall in ``llr_combiner.sv`` and ``llr_skid.sv``, and
-all are caught. The stop of the wait counter (``timed_out`` stuck at 0) is
-caught by ``test=tags``. Coverage is 98.4% of lines and 98.2% of branches,
-and no line or branch of ``llr_combiner.sv`` or ``llr_skid.sv`` is left
-uncovered. A second draw (``--seed 2``) had 26 of 30 caught (control 18 of
-20). Its two top-level mutants in the combiner and the skid buffers were
-caught, and its six survivors lie in the partition's RTL (``llr_adder.sv``,
-``llr_root_divider.sv``, ``llr_leading_zeros.sv``, ``llr_correlator.sv`` and
-twice ``llr_write_side.sv``). They have not been analysed yet.
 
-Survivor proofs
----------------
-
-``make survivor-proofs`` proves each survivor of the top's draw equal to the
-design at the ports of its module. It builds the mutated module from a patch
-in ``tests/cases/survivors/``, puts it beside the unchanged module in a miter
-and runs SymbiYosys. Both copies start from zeros, as in sign-off's own
-mutant proofs, and every input is free in every cycle, ``rst_n`` included, so
-a reset can arrive in any reachable state. A port is compared in every cycle,
-except the memory address, which is compared only in the cycles in which it
-reaches a macro (a write for ``write_address``, a read for ``read_address``).
-
-=========================  =========================  ========================
 Other checks
 ------------
 
