@@ -35,6 +35,7 @@ package llr_stimulus_pkg;
   localparam int STREAM_REPEAT = 6;
   localparam int STREAM_PAUSE = 7;
   localparam int STREAM_STRAY = 8;
+  localparam int STREAM_LATE = 9;
 
   typedef struct packed {
     int kind;

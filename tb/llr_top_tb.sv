@@ -13,6 +13,8 @@ module llr_top_tb;
   localparam int HANG_CYCLES = 4 * STORED_WAIT;
   localparam int STORED_PAUSE = 3990;
   localparam int STRAY_DELAY = 2000;
+  localparam int STORED_LATE = STORED_WAIT + 200;
+  localparam int SLOW_DELAY = 3900;
 
   typedef struct packed {
     logic [255:0] data;
@@ -21,6 +23,7 @@ module llr_top_tb;
     logic         wrong;
     logic         spare;
     int           hold;
+    int           late;
     longint       taken;
   } stored_t;
 
@@ -139,6 +142,9 @@ module llr_top_tb;
   bit stored_presented;
   stored_t stored_beat;
   int stored_pace;
+  int stored_delay;
+  longint stored_taken_cycle;
+  bit stored_taken_now;
   int wrong_percent;
   int stored_error_percent;
   int stored_sent;
@@ -152,7 +158,9 @@ module llr_top_tb;
   stored_t stream_list [$];
   llr_stream_match packet_match;
   longint out_low_run;
-  longint offer_low_run;
+  longint wait_run;
+  longint offer_wait_run;
+  int flagged_beats;
   bit hung;
   int streams_broken;
   int ended_beats;
@@ -203,7 +211,8 @@ module llr_top_tb;
     packet_match = null;
     out_was_waiting = 0;
     out_low_run = 0;
-    offer_low_run = 0;
+    wait_run = 0;
+    offer_wait_run = 0;
   endfunction
 
   function automatic void drive_random_inputs();
@@ -279,6 +288,7 @@ module llr_top_tb;
       STREAM_REPEAT: return "repeats a beat";
       STREAM_PAUSE: return "pauses within the rules";
       STREAM_STRAY: return "stops, with a stray beat,";
+      STREAM_LATE: return "resumes after the wait";
       default: return "keeps the rules";
     endcase
   endfunction
@@ -338,11 +348,13 @@ module llr_top_tb;
         entry.wrong = 0;
         entry.spare = 0;
         entry.hold = 0;
+        entry.late = 0;
         entry.taken = -1;
         stream_list.push_back(entry);
       end
       STREAM_REPEAT: stream_list.insert(at + 1, stream_list[at]);
       STREAM_PAUSE: stream_list[at].hold = STORED_PAUSE;
+      STREAM_LATE: stream_list[at].late = STORED_LATE;
       default: ;
     endcase
 
@@ -354,6 +366,7 @@ module llr_top_tb;
       entry.wrong = 1;
       entry.spare = 0;
       entry.hold = STRAY_DELAY;
+      entry.late = 0;
       entry.taken = -1;
       stream_list.push_back(entry);
     end
@@ -375,6 +388,7 @@ module llr_top_tb;
       early.wrong = 1;
       early.spare = 0;
       early.hold = 0;
+      early.late = 0;
       early.taken = -1;
       answers.push_back(early);
     end
@@ -384,6 +398,7 @@ module llr_top_tb;
       stored_t entry;
       entry.spare = 0;
       entry.hold = 0;
+      entry.late = 0;
       if (wrong_percent > 0 && random.chance(wrong_percent)) begin
         int field = random.below(3);
         int wrong_carrier = (field == 0) ? (carrier + random.range(1, 3)) % 4 : carrier;
@@ -412,6 +427,11 @@ module llr_top_tb;
     foreach (stream_list[n])
       if (!stream_list[n].wrong)
         last.push_back(stream_list[n].last);
+
+    // Beats sent after the wait has ended the stream are left over
+    if (fault.kind == STREAM_LATE)
+      while (last.size() > fault.position)
+        void'(last.pop_back());
     packet_match = new(4 * codes, last);
     foreach (stream_list[n]) begin
       if (!stream_list[n].wrong) begin
@@ -428,10 +448,20 @@ module llr_top_tb;
     end
   endfunction
 
+  // Decide whether the controller offers its next stored beat in this cycle
+  function automatic bit stored_due();
+    if (answers[0].hold > 0)
+      return out_low_run >= answers[0].hold;
+    if (answers[0].late > 0)
+      return cycle - stored_taken_cycle >= answers[0].late;
+    if (stored_delay > 0)
+      return wait_run >= stored_delay;
+    return random.below(100) < stored_pace;
+  endfunction
+
   // HARQ controller: stored beats only on request, in request order
   function automatic void drive_stored();
-    if (!stored_presented && answers.size() > 0 &&
-        (answers[0].hold > 0 ? out_low_run >= answers[0].hold : random.below(100) < stored_pace)) begin
+    if (!stored_presented && answers.size() > 0 && stored_due()) begin
       stored_beat = answers.pop_front();
       stored_presented = 1;
     end
@@ -445,8 +475,10 @@ module llr_top_tb;
       harq_in_tuser = 11'(random.next());
       harq_in_tlast = random.chance(50);
     end
-    if (stored_presented && harq_in_tready) begin
+    stored_taken_now = stored_presented && harq_in_tready;
+    if (stored_taken_now) begin
       stored_beat.taken = cycle;
+      stored_taken_cycle = cycle;
       taken.push_back(stored_beat);
       stored_presented = 0;
       stored_sent++;
@@ -508,13 +540,13 @@ module llr_top_tb;
       bit last = packet_beat == packet_window.beats() - 1;
       bit timed_out = packet_match != null && packet_beat == packet_match.timeout_beat;
 
-      // Only the beat at which a stream without tlast ends may follow 4,096 idle cycles
-      if (timed_out && (offer_low_run < STORED_WAIT || offer_low_run > STORED_WAIT + WAIT_SLACK))
-        fail($sformatf("carrier %0d window %0d beat %0d ends a stream without tlast after %0d idle cycles on harq_out, not %0d to %0d",
-                       packet_carrier, packet_window.window, packet_beat, offer_low_run, STORED_WAIT, STORED_WAIT + WAIT_SLACK));
-      if (!timed_out && offer_low_run >= STORED_WAIT)
-        fail($sformatf("carrier %0d window %0d beat %0d offered after %0d idle cycles on harq_out", packet_carrier,
-                       packet_window.window, packet_beat, offer_low_run));
+      // Only the beat at which a stream without tlast ends may follow a full wait
+      if (timed_out && (offer_wait_run < STORED_WAIT || offer_wait_run > STORED_WAIT + WAIT_SLACK))
+        fail($sformatf("carrier %0d window %0d beat %0d ends a stream without tlast after a wait of %0d cycles, not %0d to %0d",
+                       packet_carrier, packet_window.window, packet_beat, offer_wait_run, STORED_WAIT, STORED_WAIT + WAIT_SLACK));
+      if (!timed_out && offer_wait_run >= STORED_WAIT)
+        fail($sformatf("carrier %0d window %0d beat %0d offered after a wait of %0d cycles", packet_carrier,
+                       packet_window.window, packet_beat, offer_wait_run));
 
       if (packet_window.retx && packet_match.stored[packet_beat] < 0) begin
         // The stream has ended, so the word leaves as if its stored beat had the error bit
@@ -523,8 +555,8 @@ module llr_top_tb;
         ended_beats++;
         if (timed_out) begin
           timeouts++;
-          $display("cycle %0d: carrier %0d window %0d beat %0d timed out after %0d idle cycles on harq_out", cycle, packet_carrier,
-                   packet_window.window, packet_beat, offer_low_run);
+          $display("cycle %0d: carrier %0d window %0d beat %0d timed out after a wait of %0d cycles", cycle, packet_carrier,
+                   packet_window.window, packet_beat, offer_wait_run);
         end
       end else if (packet_window.retx) begin
         stored_t stored;
@@ -549,6 +581,8 @@ module llr_top_tb;
         fail($sformatf("carrier %0d window %0d TTI %0d beat %0d: tuser %h tlast %0d tdata %h, model tuser %h tlast %0d tdata %h",
                        packet_carrier, packet_window.window, packet_window.tti, packet_beat, harq_out_tuser, harq_out_tlast,
                        harq_out_tdata, wanted_user, last, wanted_data));
+      if (harq_out_tuser[4])
+        flagged_beats++;
       data_beats++;
       packet_beat++;
       if (last) begin
@@ -580,19 +614,22 @@ module llr_top_tb;
                             harq_out_tlast != out_held_last))
       fail("harq_out beat changed or withdrawn while harq_out_tready was low");
 
-    // Count idle cycles on harq_out, which end a stored stream without tlast
+    // Count idle cycles on harq_out, and the wait that ends a stored stream without tlast.
+    // Every stored beat taken restarts the wait, whatever its tags.
     if (!harq_out_tvalid) begin
       out_low_run++;
-      if (packet_active && out_low_run == STORED_WAIT + WAIT_SLACK + 1) begin
-        fail($sformatf("carrier %0d window %0d beat %0d: harq_out idle for %0d cycles inside the window", packet_carrier,
-                       packet_window.window, packet_beat, out_low_run));
+      wait_run = stored_taken_now ? 0 : wait_run + 1;
+      if (packet_active && wait_run == STORED_WAIT + WAIT_SLACK + 1) begin
+        fail($sformatf("carrier %0d window %0d beat %0d: wait of %0d cycles inside the window", packet_carrier,
+                       packet_window.window, packet_beat, wait_run));
         hung = 1;
       end
       if (packet_active && out_low_run == HANG_CYCLES)
         stop_on_watchdog($sformatf("harq_out idle for %0d cycles inside a window", out_low_run));
     end else if (!out_was_waiting) begin
-      offer_low_run = out_low_run;
+      offer_wait_run = wait_run;
       out_low_run = 0;
+      wait_run = 0;
     end
     if (cycle < stall_until)
       harq_out_tready = 0;
@@ -902,13 +939,21 @@ module llr_top_tb;
   endfunction
 
   // Run a case to its end, or reset after a hang so that the next case starts clean
-  task automatic stream_case(string name);
+  task automatic stream_case(string name, longint limit = 0);
     int errors_before = errors;
+    longint start = cycle;
     hung = 0;
-    while (busy() && !hung)
+    while (busy() && !hung) begin
+      if (limit > 0 && cycle - start >= limit) begin
+        fail($sformatf("%s: not done after %0d cycles, %0d stored beats unsent, harq_in_tready %0d", name, limit, answers.size(),
+                       harq_in_tready));
+        hung = 1;
+        break;
+      end
       @(posedge clk);
+    end
     if (hung) begin
-      $display("cycle %0d: %s: harq_out hung, reset before the next case", cycle, name);
+      $display("cycle %0d: %s: stopped, reset before the next case", cycle, name);
       start_reset();
       end_reset(16);
       hung = 0;
@@ -983,6 +1028,47 @@ module llr_top_tb;
 
     if (streams_broken - broken_before != 12 || timeouts != 3)
       fail($sformatf("tags: %0d streams broken and %0d timed out, 12 and 3 planned", streams_broken - broken_before, timeouts));
+
+    $display("tags: a slow controller, each stored beat %0d cycles after harq_out_tvalid falls or its previous beat is taken",
+             SLOW_DELAY);
+    out_ready_percent = 100;
+    stored_delay = SLOW_DELAY;
+
+    faults[0] = '{stream_fault(STREAM_REPEAT, 1), stream_fault(STREAM_KEEP)};
+    add_windows(0, 2, 2, 1);
+    slow_case("slow_repeat: carrier 0, K = 2, stored beat 1 sent twice", 17);
+
+    faults[0] = '{stream_fault(STREAM_EXTRA), stream_fault(STREAM_KEEP)};
+    add_windows(0, 1, 2, 1);
+    slow_case("slow_long: carrier 0, K = 1, one beat more", 9);
+
+    faults[0] = '{stream_fault(STREAM_TRAIL, 0), stream_fault(STREAM_KEEP)};
+    add_windows(0, 1, 2, 1);
+    slow_case("slow_early: carrier 0, K = 1, tlast on stored beat 0 with beats 1 to 3 still sent", 8);
+
+    faults[0] = '{stream_fault(STREAM_LATE, 2), stream_fault(STREAM_KEEP)};
+    add_windows(0, 1, 2, 1);
+    slow_case("slow_late: carrier 0, K = 1, stored beats 2 and 3 sent after the wait has ended the stream", 8);
+
+    faults[0] = '{stream_fault(STREAM_REPEAT, 1)};
+    add_windows(0, 1, 6, 1);
+    slow_case("slow_chain: carrier 0, K = 1, stored beat 1 sent twice, then five retransmission windows", 25);
+    stored_delay = 0;
+  endtask
+
+  // A broken stream followed by clean ones, with the slow controller. Only the data beats whose own
+  // stream has ended may carry the error flag, so any later window that lost its stored beats shows here.
+  task automatic slow_case(string name, int stored_beats);
+    int flagged_before = flagged_beats;
+    int ended_before = ended_beats;
+    longint limit = longint'(stored_beats + 2) * (SLOW_DELAY + 100) + STORED_LATE;
+
+    // Move the watchdog past the case's own limit
+    watchdog_cycles = cycle + limit + HANG_CYCLES;
+    stream_case(name, limit);
+    if (flagged_beats - flagged_before != ended_beats - ended_before)
+      fail($sformatf("%s: %0d data beats left with the error flag, %0d expected from the broken stream", name,
+                     flagged_beats - flagged_before, ended_beats - ended_before));
   endtask
 
   // The write side's error cases on one carrier, returning the breaches and windows in error that they make
@@ -1364,6 +1450,10 @@ module llr_top_tb;
     stall_until = 0;
     last_ready_low = 0;
     stored_pace = 100;
+    stored_delay = 0;
+    stored_taken_cycle = 0;
+    stored_taken_now = 0;
+    flagged_beats = 0;
     wrong_percent = 0;
     stored_error_percent = 0;
     stored_sent = 0;
