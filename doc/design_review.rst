@@ -159,9 +159,11 @@ with a failing case. The last row came from the stored-stream protocol model
      - the text ends the stream in the 4,096th cycle and calls a beat taken
        in it too late; a controller that keeps the rule offers each owed
        beat within 4,000 cycles.
-     - ``test=tags`` (cases silent and stray end 4,096 to 4,101 cycles after
-       ``harq_out_tvalid`` falls, case pause keeps a beat at 3,990); the
-       boundary cycle itself only in the review's simulation
+     - ``test=tags`` (case silent ends 4,096 to 4,101 cycles after
+       ``harq_out_tvalid`` falls and stray as many after its stray beat is
+       taken, case pause keeps a beat at 3,990, and the slow cases keep every
+       beat at 3,900 after a broken stream); the boundary cycle itself only
+       in the review's simulation
    * - RV-02
      - A beat tagged for the next window, sent while that window's header
        still waits in the top, is combined with the window if it is still

@@ -137,13 +137,15 @@ after an early ``tlast`` or past the window's 4K are spare, and the top must
 take and discard them. The next retransmission window must be combined from
 its own first stored beat.
 
-A stream that stops without ``tlast`` is also timed. The data beat that ends
-it must be offered after 4,096 to 4,101 consecutive cycles with
-``harq_out_tvalid`` low, which is the wait plus the combine latency bound of
-5 cycles. No other data beat may follow 4,096 such cycles or more. A window in
-which ``harq_out`` stays idle for 4,102 cycles fails the run. ``test=tags``
-then resets the top and goes on with its next case, and every other run stops
-on a watchdog after 16,384 idle cycles.
+A stream that stops without ``tlast`` is also timed. The bench counts the
+wait as the top does, over cycles with ``harq_out_tvalid`` low, and restarts
+it at every stored beat taken, whatever its tags. The data beat that ends a
+stream must be offered after a wait of 4,096 to 4,101 cycles, which is the
+wait plus the combine latency bound of 5 cycles. No other data beat may follow
+a wait of 4,096 cycles or more. A window whose wait reaches 4,102 cycles fails
+the run. ``test=tags`` then resets the top and goes on with its next case, and
+every other run stops on a watchdog after 16,384 idle cycles on
+``harq_out``.
 
 ``test=tags`` runs these cases after its wrong-tag traffic. Each broken window
 is followed by a retransmission window of the same carrier whose stream keeps
@@ -188,12 +190,52 @@ the rules. Beats are counted from 0.
    * - stray
      - carrier 3, K = 2, the stream stops after 5 beats, and a beat for
        another TTI comes after 2,000 idle cycles
-     - beat 5 offered after the wait counted from beat 4, so the stray beat
-       does not restart it
+     - beat 5 offered after the wait counted from the stray beat, which
+       restarts it
    * - pause
      - carrier 1, K = 1, beat 2 held until ``harq_out`` has been idle for
        3,990 cycles, which keeps the 4,000-cycle rule
      - every beat combined, with no error flag
+
+``test=tags`` then repeats the faults that leave stored beats over, with a
+slow controller. It offers each stored beat 3,900 cycles after
+``harq_out_tvalid`` falls or after its previous stored beat is taken,
+whichever is later, which keeps the 4,000-cycle rule, and ``harq_out_tready``
+stays high. Each case is one retransmission TTI of carrier 0. The left-over
+beats of window 0 are taken after the header of window 1 and ahead of its own
+stored beats, so the wait of window 1 must restart at each of them. Every
+window after the broken one must be combined from its own stored beats, and
+only the data beats whose own stream has ended may carry the error flag. A
+case whose stored beats are not all taken in time fails and resets the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Case
+     - Stored stream
+     - Outcome checked on ``harq_out``
+   * - slow_repeat
+     - K = 2, beat 1 of window 0 sent twice, 9 beats with ``tlast`` on the
+       last, window 1 clean
+     - window 0 combined as in repeat, its ``tlast`` beat discarded, window 1
+       combined in full
+   * - slow_long
+     - K = 1, window 0 one beat long
+     - both windows combined in full
+   * - slow_early
+     - K = 1, ``tlast`` on beat 0 of window 0 with beats 1 to 3 still sent
+     - beats 1 to 3 of window 0 unchanged with the error flag, window 1
+       combined in full
+   * - slow_late
+     - K = 1, beats 2 and 3 of window 0 held until 4,296 cycles after beat 1
+       is taken
+     - beat 2 of window 0 offered after the wait, beats 2 and 3 unchanged
+       with the error flag, the late beats discarded, window 1 combined in
+       full
+   * - slow_chain
+     - K = 1, beat 1 of window 0 sent twice, then five clean windows
+     - all six windows combined in full
 
 The random runs draw the fault of one retransmission window in ten from a
 generator of their own: a lost beat, a stop without ``tlast``, an early
@@ -207,9 +249,15 @@ and are combined with the trailing stored beats. Both random runs stop on the
 watchdog. The long, repeat and pause cases pass on release 1.0 as well, since
 release 1.0 already gives the outcome that the rules state for them. The
 other nine runs, and ``test=tags`` up to its first broken stream, print the
-same lines on both releases, cycle numbers included. All twelve runs take
-14 to 18 s of CPU time together on release 1.1, ``test=tags`` about 1 s of
-it, and sign-off reports 22.4 s of simulation for them (``rtl_simulation_s``).
+same lines on both releases, cycle numbers included.
+
+A combiner whose wait keeps counting while a stored beat of another window is
+held fails stray, where beat 5 ends its stream after a wait of 2,097 cycles,
+and every slow case, where the window after the broken one leaves in one
+burst with the error flag before its own stored beats are taken. The other
+eleven runs print the same lines with either wait. All twelve runs take about
+18 s of CPU time together, ``test=tags`` 6 to 7 s of it, most of that in the
+slow cases.
 
 The checks were also tried on planted faults in copies of the release 1.1
 combiner and stored-beat skid buffer, built and run outside the repository's
@@ -237,8 +285,6 @@ targets. Every one ended in
        the same in repeat when long keeps the rules
    * - no error flag on a beat without a stored beat
      - ``tuser`` of beat 7 in lost
-   * - any stored beat restarts the wait
-     - ``harq_out`` idle for 4,102 cycles in stray
    * - at the end of a stream, only skid entry 0 marked in error
      - beat 3 of back_to_back combined with a trailing stored beat
    * - at the end of a stream, only skid entry 1 marked in error
