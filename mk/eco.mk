@@ -74,6 +74,30 @@ TOP_ECO_BUILD = rm -f $(TOP_RESULTS)/$(TOP_ECO_RESULT).odb $(TOP_RESULTS)/$(TOP_
 
 top_eco_stage = $(call top_run,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_BUILD),$(TOP_RESULTS)/$(TOP_ECO_RESULT).odb)
 
+# Slew ECO on the timing ECO's result
+# Nets that the timing ECO routed again can come back longer: on the top of
+# run release_1_1 the scan enable branch into u_bank_ctrl reached 386 ps at
+# the far end, against the 320 ps limit, where it had been under the limit
+# before. Each net over the limit on a fresh extraction gets a buffer midway
+# to its far pins (see eco_slew.tcl), and the stage writes 5_7_slew.odb and
+# .sdc, a copy when no pin is over.
+TOP_SLEW_RESULT = 5_7_slew
+TOP_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
+TOP_SLEW_INPUTS = cat $(TOP_STAMPS)/eco; \
+	cd $(TOP_RESULTS) && sha256sum $(TOP_ECO_RESULT).odb $(TOP_ECO_RESULT).sdc; \
+	$(call top_section,Timing repair|Routing); \
+	cat $(addprefix $(TOP_FLOW)/,eco_slew.tcl eco_route.tcl route_before.tcl cts_legalize.tcl fences.tcl geometry.tcl) \
+		$(TOP_ECO_SDC); \
+	echo "$(TOP_SLEW_BUFFER) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ECO_ROUTE_ATTEMPTS) threads $(TOP_ECO_THREADS)" \
+		"$(FLOW_DONT_USE) $(FLOW_HOME)"
+TOP_SLEW_BUILD = rm -f $(TOP_RESULTS)/$(TOP_SLEW_RESULT).odb $(TOP_RESULTS)/$(TOP_SLEW_RESULT).sdc && \
+	$(TOP_ORFS_TREE) FLOW_THREADS=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco_slew.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_SLEW_RESULT) SLEW_SOURCE=$(TOP_ECO_RESULT) SLEW_RESULT=$(TOP_SLEW_RESULT) \
+		SLEW_SDC=$(TOP_ECO_SDC) SLEW_BUFFER=$(TOP_SLEW_BUFFER) \
+		SLEW_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) SLEW_ROUTE_ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS) && \
+	test -f $(TOP_RESULTS)/$(TOP_SLEW_RESULT).odb && test -f $(TOP_RESULTS)/$(TOP_SLEW_RESULT).sdc
+
 .PHONY: top-eco
 top-eco: top-route
 	$(top_eco_stage)
+	$(call top_run,eco-slew,$(TOP_SLEW_INPUTS),$(TOP_SLEW_BUILD),$(TOP_RESULTS)/$(TOP_SLEW_RESULT).odb)

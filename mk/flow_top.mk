@@ -55,7 +55,8 @@ TOP_CTS_INPUTS = cat $(TOP_STAMPS)/place; $(call top_section,Clock tree); \
 TOP_GRT_INPUTS = cat $(TOP_STAMPS)/cts; $(call top_section,Routing); \
 	cat $(addprefix $(TOP_FLOW)/,route_before.tcl route_repair.tcl cts_legalize.tcl fences.tcl geometry.tcl)
 TOP_ROUTE_INPUTS = cat $(TOP_STAMPS)/grt; echo "threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_END_ITERATION) $(TOP_ROUTE_ARGS)"
-TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/$(TOP_FINAL_FROM); echo "from $(TOP_FINAL_FROM)"; $(call top_section,Finish); \
+TOP_FINAL_INPUTS = cat $(TOP_STAMPS)/$(TOP_FINAL_FROM) $(if $(filter eco,$(TOP_FINAL_FROM)),$(TOP_STAMPS)/eco-slew); \
+	echo "from $(TOP_FINAL_FROM)"; $(call top_section,Finish); \
 	cat $(addprefix $(TOP_FLOW)/,final_after.tcl final_keepout.py cts_report.tcl) $(TOP_ROOT)/constraints/llr_top/func.sdc; \
 	sha256sum $(TOP_CARRIER_GDS)
 
@@ -123,7 +124,7 @@ TOP_CARRIER_GDS = $(TOP_ROOT)/build/llr_carrier/results/asap7/llr_carrier/base/6
 TOP_KEEPOUT_CHECK = klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd box=$(TOP_RESULTS)/keepout.box \
 	-r $(TOP_FLOW)/final_keepout.py
 
-# The finish stage takes the ECO's result (mk/eco.mk), which starts from the
+# The finish stage takes the slew ECO's result (mk/eco.mk), whose timing ECO starts from the
 # route stage's database: it copies it over 5_route.odb and .sdc, which
 # ORFS's finish step reads. TOP_FINAL_FROM=route takes the route stage's
 # database as it is, with the router's violations, for a GDS and a sign-off
@@ -132,8 +133,8 @@ TOP_FINAL_FROM ?= eco
 ifeq ($(filter eco route,$(TOP_FINAL_FROM)),)
 $(error TOP_FINAL_FROM is '$(TOP_FINAL_FROM)'; it must be eco or route)
 endif
-TOP_FINAL_TAKE_eco = cp $(TOP_RESULTS)/$(TOP_ECO_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
-	cp $(TOP_RESULTS)/$(TOP_ECO_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
+TOP_FINAL_TAKE_eco = cp $(TOP_RESULTS)/$(TOP_SLEW_RESULT).odb $(TOP_RESULTS)/5_route.odb && \
+	cp $(TOP_RESULTS)/$(TOP_SLEW_RESULT).sdc $(TOP_RESULTS)/5_route.sdc
 TOP_FINAL_TAKE_route = cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 
