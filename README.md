@@ -8,35 +8,35 @@ refinement, and compute six max-log LLRs per symbol. The top `llr_top` parses
 the in-band configuration, packs the LLRs into a two-bank window buffer and
 combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 
-![top floorplan: partitions in blue, banks in violet, the monitor keep-out in red, fences hatched, the top's cells in grey](runs/eleventh_pass/llr_top_layout.png)
+![top floorplan: partitions in blue, banks in violet, the monitor keep-out in red, fences hatched, the top's cells in grey](runs/release_1_1/llr_top_layout.png)
 
-The picture is `make top-image-layout` on the final top of run `eleventh_pass`.
+The picture is `make top-image-layout` on the final top of release 1.1 (run
+`release_1_1`). `runs/release_1_0/llr_carrier_layout.png` shows the final
+partition: its two window memories in violet at the north corners, the demap
+lane's cells in green, the other cells in grey and the 118 signal pins in red
+on the south edge.
 
 The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-**Release 1.0 is commit 364b3c2 (tag `release-1.0`).** `make signoff
-SIGNOFF_RUN_ARGS=--release` at that commit (run `release_1_0`,
-`runs/release_1_0.rst`) gives **SIGNOFF PASS at both levels under the release
-bars** and passes **every own check**, flat timing included: the partition
-`llr_carrier` with setup +11.1 ps at SS and hold +4.2 ps at FF, the top
-`llr_top` with setup +11.7 ps and hold +4.0 ps, in both modes. Flat timing of
-both levels meets setup and hold on every path at SS and FF in both modes
-(worst setup +3.5 ps, worst hold +2.3 ps), and every partition budget item
-passes. `signoff/pending` is empty. The RTL is frozen (see the
-specification's section on the freeze). The commits after 364b3c2 change only
-records and documents.
+**This commit is release 1.1.** It recovers stored HARQ streams that end
+early, stop or run long at `harq_in_tlast` (`doc/interface.rst`, "Stored
+streams that break the rules"), times the scan enable tree in scan shift and
+derates the banks' setup checks (`doc/release.rst`). It is laid out by the
+flow from its own RTL. Its sign-off run is `make signoff` at this commit from
+a clean checkout, recorded as run `release_1_1` in `runs/release_1_1.rst` by
+the commit that follows it.
 
-The layout is the one that run `eleventh_pass` (`make signoff` at commit
-98accf7) built and signed off: no stage input has changed since, and the
-release run's figures and flat timing reports are the same. The documents
-cite run `eleventh_pass` for them.
+Release 1.0 is commit 364b3c2 (tag `release-1.0`), signed off by run
+`release_1_0` (`runs/release_1_0.rst`). `eco/` holds the patches and make
+rules of a functional ECO of release 1.1's change on release 1.0's layout,
+which are not part of the build or CI and run at commit 6104c9f.
 
 A grant allowed in the cycle of a bank swap, planted in a copy of the RTL,
 passes every bench run. It changes no output port in any cycle
 (`doc/protocol.rst`, "Grant in the cycle of a swap"), so it stays listed as a
-miss of the planted faults (`doc/verification.rst`). Open: the memories have
+miss of the planted faults (`doc/verification.rst`). The memories have
 typical timing only, so power, IR drop and the Liberty views at SS and FF are
 estimates.
 
@@ -89,8 +89,10 @@ project's target checks.
 | `make top-place` | the top through detailed placement, after the partition's abstract |
 | `make top-grt` | the top through clock tree and global routing, from the routed partition's views |
 | `make top-route` | the top through detailed routing (six passes, 12 threads) |
-| `make top-eco` | timing, slew, hold and partition input budget repair of the routed top with local rerouting, which also takes on the route's own violations; writes a result only at 0 violations |
+| `make top-eco` | timing, slew, hold and partition input budget repair of the routed top with local rerouting, which also takes on the route's own violations, then a slew repair of the nets that this rerouting left over the limit; each writes a result only at 0 violations |
 | `make top-final` | the top through GDS from the ECO's result; `TOP_FINAL_FROM=route` takes the route's own database, violations included |
+| `make carrier-image-layout` | a picture of the final partition: window memories, lane logic and pins |
+| `make survivor-proofs` | the equivalence proofs of the top's surviving mutants, with their controls (`runs/survivor_proofs.txt`) |
 | `make signoff` | both levels to GDS, `signoff` on each beside the project's own checks; `SIGNOFF_RUN_ARGS=--record` writes `runs/signoff.csv` |
 | `make top-image-final` | a picture of the top's GDS (M3 to M9) |
 | `make top-fence-report` | the cell area in each fence of the placed top (`TOP_CHECK_DB` names another database) |
