@@ -297,5 +297,8 @@ and a worst hold of +2.3 ps inside ``u_carrier0`` and ``u_carrier1``, and
 every partition budget item passes (:doc:`floorplan` gives their figures).
 ``signoff/pending`` is empty.
 
-These notes belong to release 1.0, whose sign-off run ``release_1_0``
-(``make signoff`` with the release bars) judges the same layout.
+The figures in these notes come from run ``eleventh_pass``, the layout of
+release 1.0. Release 1.1 has the same outline, pins, keep-out and power
+grid, and its own sign-off figures are in run ``release_1_1``
+(``runs/release_1_1.rst``); the other figures here were not read again on
+its layout.

@@ -8,7 +8,7 @@ that commit rebuilds its layout from a clean checkout.
 Release  Commit                     Sign-off run     Change
 =======  =========================  ===============  ==================================
 1.0      364b3c2 (``release-1.0``)  ``release_1_0``  first release
-1.1      RELEASE_COMMIT             ``release_1_1``  stored streams recovered at
+1.1      3b5ef67                    ``release_1_1``  stored streams recovered at
                                                      ``harq_in_tlast``
 =======  =========================  ===============  ==================================
 

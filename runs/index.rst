@@ -457,5 +457,35 @@ macros.
      - 0
      - 0; SIGNOFF PASS
      - 4,521
+   * - release_1_1 (functional ECO)
+     - llr_top
+     - functional ECO on release 1.0's final top, timing ECO routed (make top-function-eco at 6104c9f); not signed off
+     - 1
+     - -68.3
+     - -89.7
+     - +3.3
+     - 0
+     - 0 router violations; sign-off not run
+     - not read
+   * - release_1_1
+     - llr_carrier
+     - final, make signoff with --record at 3b5ef67
+     - 1
+     - +11.1
+     - 0
+     - +4.2
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,886
+   * - release_1_1
+     - llr_top
+     - final after the slew ECO, make signoff with --record at 3b5ef67
+     - 1
+     - +14.0
+     - 0
+     - +3.9
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,521
 
-The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass`, :doc:`tenth_pass`, :doc:`eleventh_pass` and :doc:`release_1_0`.
+The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass`, :doc:`tenth_pass`, :doc:`eleventh_pass`, :doc:`release_1_0` and :doc:`release_1_1`.

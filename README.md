@@ -11,7 +11,7 @@ combines them with stored HARQ soft bits on a 256-bit AXI4-Stream to the east.
 ![top floorplan: partitions in blue, banks in violet, the monitor keep-out in red, fences hatched, the top's cells in grey](runs/release_1_1/llr_top_layout.png)
 
 The picture is `make top-image-layout` on the final top of release 1.1 (run
-`release_1_1`). `runs/release_1_0/llr_carrier_layout.png` shows the final
+`release_1_1`). `runs/release_1_1/llr_carrier_layout.png` shows the final
 partition: its two window memories in violet at the north corners, the demap
 lane's cells in green, the other cells in grey and the 118 signal pins in red
 on the south edge.
@@ -20,13 +20,21 @@ The specification is in `doc/` (reStructuredText, start at `doc/index.rst`).
 
 ## Status
 
-**This commit is release 1.1.** It recovers stored HARQ streams that end
+**Release 1.1 is commit 3b5ef67.** It recovers stored HARQ streams that end
 early, stop or run long at `harq_in_tlast` (`doc/interface.rst`, "Stored
 streams that break the rules"), times the scan enable tree in scan shift and
 derates the banks' setup checks (`doc/release.rst`). It is laid out by the
-flow from its own RTL. Its sign-off run is `make signoff` at this commit from
-a clean checkout, recorded as run `release_1_1` in `runs/release_1_1.rst` by
-the commit that follows it.
+flow from its own RTL. `make signoff SIGNOFF_RUN_ARGS=--record` at that
+commit from a clean checkout (run `release_1_1`, `runs/release_1_1.rst`)
+passed all 12 steps: **SIGNOFF PASS at both levels** and every own check,
+flat timing included. The partition has setup +11.1 ps at SS and hold
++4.2 ps at FF, the top setup +14.0 ps and hold +3.9 ps, and `scan_en` is
+timed in shift at both levels (+3.8 ns and +4.0 ns of setup at SS).
+`signoff/pending` is empty. Open: that run wrote `runs/signoff.csv` instead
+of applying the release bars (`--release`), and a later run with them was
+not made; the top's finish stage reruns in a checkout in another folder,
+because its input list names the partition's GDS by its absolute path; and
+`make views` was not run on this layout.
 
 Release 1.0 is commit 364b3c2 (tag `release-1.0`), signed off by run
 `release_1_0` (`runs/release_1_0.rst`). `eco/` holds the patches and make
@@ -42,23 +50,25 @@ estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | runs `eleventh_pass`, `release_1_0` |
-| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | runs `eleventh_pass`, `release_1_0` |
-| Clock, top, setup at SS | 889 ps | +11.7 ps routed, sign-off; flat across both levels +3.5 ps (in the top) | runs `eleventh_pass`, `release_1_0` |
-| Hold, top, at FF | met | +4.0 ps routed, sign-off (both modes); flat +2.3 ps (inside a partition) | runs `eleventh_pass`, `release_1_0` |
+| Clock, partition, setup at SS with 5% OCV | 889 ps | +11.1 ps, routed, sign-off | runs `release_1_0`, `release_1_1` |
+| Hold, partition, at FF | met | +4.2 ps, routed, sign-off | runs `release_1_0`, `release_1_1` |
+| Clock, top, setup at SS | 889 ps | +14.0 ps routed, sign-off; flat across both levels +3.0 ps (in the top) | run `release_1_1` |
+| Hold, top, at FF | met | +3.9 ps routed, sign-off (both modes); flat +2.3 ps | run `release_1_1` |
 | Partition cells | 52,000 locked (plan corrected to 32,000) | 32,471 synthesized at LANES = 1 | sign-off, runs `eleventh_pass`, `release_1_0` |
-| Top cells | at most 30,000 | 22,673 synthesized (sign-off's count); 26,650 placed cells in the final layout | sign-off, runs `eleventh_pass`, `release_1_0` |
+| Top cells | at most 30,000 | 22,628 synthesized (sign-off's count); 26,616 placed cells in the final layout | sign-off, run `release_1_1` |
 | Partition starting utilization | 54% | 53.95% (123.12 x 84.78 um outline) | `make carrier-utilization`, runs `eleventh_pass`, `release_1_0` |
 | Top die and keep-out | 1.4:1, 3% square at 0.6 W | 326.592 x 233.01 um (76,099 um2), 48.06 um square (3.04%) | `make check-targets-top`, runs `eleventh_pass`, `release_1_0` |
 | Window time x lanes | at most 1,200 | 1,047 x 1 | partition bench, sign-off |
 | HARQ combine latency | at most 5 cycles | 3 | top bench, sign-off |
-| SLVT share | at most 35% per level | partition 7.54%, top 18.90% of cells, routed | `make check-vt`, runs `eleventh_pass`, `release_1_0` |
+| SLVT share | at most 35% per level | partition 7.54%, top 17.81% of cells, routed | `make check-vt`, run `release_1_1` |
 | Plain top channels | at most 12 um | widest 10.80 um on the check's 0.27 um grid (the 10.368 um column channel), routed top | `make check-channels`, runs `eleventh_pass`, `release_1_0` |
 | Partition pins on track | every pin | 4 x 118 pin shapes, 0 off track, routed top | `make check-pin-tracks`, runs `eleventh_pass`, `release_1_0` |
-| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, runs `eleventh_pass`, `release_1_0` |
-| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.12 mW at TT, partitions at their own figure | sign-off, runs `eleventh_pass`, `release_1_0` |
+| IR drop, static (estimate: typical-only SRAM models) | 1% partition, 2% top, 3% together | partition 0.32%; top 1.58% VDD, 1.52% VSS; together 1.91% | sign-off; `make check-ir-share`, run `release_1_1` |
+| Power (estimate: typical-only SRAM models) | none | partition 19.16 mW; block 111.11 mW at TT, partitions at their own figure | sign-off, run `release_1_1` |
 | Scan | full scan, chains flushed | partition 4 chains of 981 to 982 flops; top 4 chains of 1,691 to 1,692 flops; all 20 chains and 327 clock gates shifted on the routed netlist | `make check-scan`, `make check-targets-top`, runs `eleventh_pass`, `release_1_0` |
 | Flat timing | budgets met across the hierarchy, both modes | every path met; every budget item passes at SS and FF in both modes (least margin 2.8 ps, top side of `cfg_clip` of `u_carrier0` at FF) | `make flat-timing`, runs `eleventh_pass`, `release_1_0` |
+
+Rows that name only runs of release 1.0 were not read again on release 1.1's layout.
 
 `signoff/pending` lists the open items with their reasons; it is empty at this commit.
 
