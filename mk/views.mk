@@ -50,12 +50,12 @@ views_libs_llr_carrier = $$($(views_platform_$(1))) $$(ADDITIONAL_LIBS)
 views_libs_llr_top = $$($(views_platform_$(1))) $$(ADDITIONAL_LIBS) $(VIEWS_CARRIER)/llr_carrier_$(1).lib
 
 # Ports without arcs in function mode
-# Case analysis holds scan_en and test_mode. The top reads neither
-# harq_in_tlast nor bits 255:240 of harq_in_tdata, and ties bits 255:240 of
-# harq_out_tdata to 0 (doc/interface.rst). rst_n enters the reset synchronizer
-# under a set_max_delay with no hold check, so it has a setup arc alone.
+# Case analysis holds scan_en and test_mode. The top does not read bits
+# 255:240 of harq_in_tdata, and ties bits 255:240 of harq_out_tdata to 0
+# (doc/interface.rst). rst_n enters the reset synchronizer under a
+# set_max_delay with no hold check, so it has a setup arc alone.
 views_untimed_llr_carrier = scan_en test_mode
-views_untimed_llr_top = scan_en test_mode harq_in_tlast harq_in_tdata[255:240] harq_out_tdata[255:240]
+views_untimed_llr_top = scan_en test_mode harq_in_tdata[255:240] harq_out_tdata[255:240]
 views_no_hold_llr_top = rst_n
 
 # Modes
