@@ -487,5 +487,25 @@ macros.
      - 0
      - 0; SIGNOFF PASS
      - 4,521
+   * - release_1_1
+     - llr_carrier
+     - final, rebuilt from an empty build; make signoff with --release at 4924568
+     - 1
+     - +11.1
+     - 0
+     - +4.2
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,886
+   * - release_1_1
+     - llr_top
+     - final after the slew ECO, rebuilt from an empty build; make signoff with --release at 4924568
+     - 1
+     - +14.0
+     - 0
+     - +3.9
+     - 0
+     - 0; SIGNOFF PASS
+     - 4,521
 
 The records of the runs are :doc:`trial`, :doc:`first_pass`, :doc:`second_pass`, :doc:`third_pass`, :doc:`fourth_pass`, :doc:`fifth_pass`, :doc:`sixth_pass`, :doc:`packer_order`, :doc:`seventh_pass`, :doc:`eighth_pass`, :doc:`ninth_pass`, :doc:`tenth_pass`, :doc:`eleventh_pass`, :doc:`release_1_0` and :doc:`release_1_1`.

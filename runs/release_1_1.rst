@@ -11,8 +11,8 @@ list names the partition's GDS by its absolute path, so it ran again in the
 clone (same slack: +12.2 ps setup at SS, +3.9 ps hold at FF). All 12 steps
 passed, and both levels gave SIGNOFF PASS. The figures moved (new layout,
 more timed endpoints in shift), so the run wrote ``runs/signoff.csv`` with
-``--record``; the release bars (``--release``) were not applied in this
-run.
+``--record``; the release bars (``--release``) were applied in a later run
+at commit 4924568 (`Release bars and hand-off views`_).
 
 Release 1.1 first stood as a functional ECO on release 1.0's final top
 (``make top-function-eco``, commits 3754905 to 6104c9f). The first build of
@@ -137,17 +137,38 @@ pin tracks, Vt (SLVT 7.54% and 17.81%), scan (the top's chains shifted in
 ``make pin-table`` gave the same 746 signal pins (only the page's header
 changed).
 
+Release bars and hand-off views
+-------------------------------
+
+``make views`` on this layout first stopped at the top's SS Liberty view:
+``mk/views.mk`` still listed ``harq_in_tlast`` as an untimed port of the
+top, and the view check found setup and hold arcs on it. Commit 4924568
+takes it off that list and changes no stage input of the layout.
+
+At commit 4924568 a clean clone, whose ``build/`` was a new and empty cache,
+ran ``make signoff-layout``, then ``make signoff
+SIGNOFF_RUN_ARGS=--release`` and ``make views`` side by side. Every flow
+figure in the table above came out the same, from the partition's
+detailed-route violations to the slew ECO's buffer on ``net9058``. All 12
+steps of ``make signoff`` passed, and each level gave SIGNOFF PASS with the
+release bars and its record check passing (29 and 31 passed) and the same
+figures as this run (``runs/release_1_1/release_bars.txt``).
+
+``make views`` wrote and checked all 18 views of both levels and
+``notes.txt`` (``runs/release_1_1/views.txt``). Each of the top's Liberty
+views times 712 of its 746 signal ports, all but ``scan_en``,
+``test_mode`` and bits 255:240 of both ``tdata`` buses, and each of the
+partition's times 116 of 118. ``make views-selftest`` then failed each of
+its 13 cases on its bad input, as it must.
+
 What was not run or stays open
 ------------------------------
 
 * The finish stage's input list names the partition's GDS by its absolute
   path, so a checkout in another folder runs the finish again (about 12
-  minutes), as it did here.
-* This run used ``--record``; a run with ``--release`` at a later commit
-  was not made.
+  minutes), as it did in this run.
 * The protocol model of the stored streams does not restart the wait on a
   stored beat of another window (``doc/protocol.rst``).
-* ``make views`` was not run on this layout.
 * The grant allowed in the cycle of a bank swap stays a listed miss of the
   planted faults, and the memories have typical timing only, so power, IR
   drop and the SS and FF views are estimates.

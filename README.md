@@ -30,11 +30,14 @@ passed all 12 steps: **SIGNOFF PASS at both levels** and every own check,
 flat timing included. The partition has setup +11.1 ps at SS and hold
 +4.2 ps at FF, the top setup +14.0 ps and hold +3.9 ps, and `scan_en` is
 timed in shift at both levels (+3.8 ns and +4.0 ns of setup at SS).
-`signoff/pending` is empty. Open: that run wrote `runs/signoff.csv` instead
-of applying the release bars (`--release`), and a later run with them was
-not made; the top's finish stage reruns in a checkout in another folder,
-because its input list names the partition's GDS by its absolute path; and
-`make views` was not run on this layout.
+`signoff/pending` is empty. Release 1.1's hand-off views build at commit
+4924568. There, from a clean checkout with an empty `build/`, the layout
+came out as in run `release_1_1`, `make signoff SIGNOFF_RUN_ARGS=--release`
+passed all 12 steps with the record's figures, and `make views` wrote and
+checked all 18 views of both levels (`runs/release_1_1.rst`, "Release bars
+and hand-off views"). Open: the top's finish stage reruns in a checkout in
+another folder, because its input list names the partition's GDS by its
+absolute path.
 
 Release 1.0 is commit 364b3c2 (tag `release-1.0`), signed off by run
 `release_1_0` (`runs/release_1_0.rst`). `eco/` holds the patches and make
